@@ -165,6 +165,8 @@ module bluefish_rsd #(
   logic [63:0] poly_rdata;
   logic        exit_valid;
   logic        exit_head;
+  logic        exit_valid_copy;
+  logic        exit_head_copy;
   logic        exit_parity;
   logic [1:0]  exit_trial;
   logic [4:0]  exit_stop_degree;
@@ -191,6 +193,8 @@ module bluefish_rsd #(
     .poly_read_busy   (poly_read_busy),
     .exit_valid       (exit_valid),
     .exit_head        (exit_head),
+    .exit_valid_copy  (exit_valid_copy),
+    .exit_head_copy   (exit_head_copy),
     .exit_parity      (exit_parity),
     .exit_trial       (exit_trial),
     .exit_stop_degree (exit_stop_degree),
@@ -220,6 +224,8 @@ module bluefish_rsd #(
     .scan_en          (scan_en),
     .exit_valid       (exit_valid),
     .exit_head        (exit_head),
+    .exit_valid_copy  (exit_valid_copy),
+    .exit_head_copy   (exit_head_copy),
     .exit_parity      (exit_parity),
     .exit_trial       (exit_trial),
     .exit_stop_degree (exit_stop_degree),
@@ -290,7 +296,7 @@ module bluefish_rsd #(
   logic [1:0]       bank_write;
   logic [1:0][7:0]  bank_address;
   logic [31:0]      bank_write_data;
-  logic [31:0]      bank_write_mask;
+  logic [1:0][31:0] bank_write_mask;
   logic [1:0][31:0] bank_read_data;
 
   rsd_frame_store u_frame_store (
@@ -319,7 +325,7 @@ module bluefish_rsd #(
     .write      (bank_write[0]),
     .address    (bank_address[0]),
     .write_data (bank_write_data),
-    .write_mask (bank_write_mask),
+    .write_mask (bank_write_mask[0]),
     .read_data  (bank_read_data[0])
   );
 
@@ -329,7 +335,7 @@ module bluefish_rsd #(
     .write      (bank_write[1]),
     .address    (bank_address[1]),
     .write_data (bank_write_data),
-    .write_mask (bank_write_mask),
+    .write_mask (bank_write_mask[1]),
     .read_data  (bank_read_data[1])
   );
 

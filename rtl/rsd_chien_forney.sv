@@ -11,6 +11,8 @@ module rsd_chien_forney
 
   input  logic        exit_valid,
   input  logic        exit_head,
+  input  logic        exit_valid_copy,
+  input  logic        exit_head_copy,
   input  logic [7:0]  exit_rem_r,
   input  logic [7:0]  exit_rem_q,
   input  logic [7:0]  exit_loc_l,
@@ -172,16 +174,29 @@ module rsd_chien_forney
     end
   end
 
+  // steer the upper slot bits from the second copy of the exit flags
+  logic [SIGMA_TERMS-1:0] slot_valid;
+  logic [SIGMA_TERMS-1:0] slot_head;
+
+  always_comb begin
+    for (int k = 0; k < SIGMA_TERMS; k++) begin
+      slot_valid[k] = k < SIGMA_TERMS / 2 ? exit_valid : exit_valid_copy;
+      slot_head[k] = k < SIGMA_TERMS / 2 ? exit_head : exit_head_copy;
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
     choose_r_held <= choose_r;
-    if (!exit_valid) begin
-      write_select <= '0;
-    end else if (exit_head) begin
-      write_select <= head_select;
-    end else begin
-      write_select <= write_select >> 1;
+    for (int k = 0; k < SIGMA_TERMS; k++) begin
+      if (!slot_valid[k]) begin
+        write_select[k] <= 1'b0;
+      end else if (slot_head[k]) begin
+        write_select[k] <= head_select[k];
+      end else begin
+        write_select[k] <= k + 1 < SIGMA_TERMS ? write_select[k + 1] : 1'b0;
+      end
+      write_clear[k] <= slot_valid[k] && slot_head[k] && head_clear[k];
     end
-    write_clear <= (exit_valid && exit_head) ? head_clear : '0;
     if (exit_valid && exit_head) begin
       in_trial <= exit_trial;
       in_parity <= exit_parity;
@@ -634,19 +649,39 @@ module rsd_chien_forney
     end
   end
 
+  // Split each table slice by the top bit of the denominator
+  // Every half has its own register copy, because one copy of a whole slice reached
+  // 25 loads on a single bit after placement.
   for (genvar c = 0; c < INVERSE_SLICES; c++) begin : denominator_copy
-    (* keep *) logic [7:0] symbol;
+    (* keep *) logic [6:0] lower;
+    (* keep *) logic [6:0] upper;
+    (* keep *) logic       high;
+    logic [SLICE_BITS-1:0] lower_inverse;
+    logic [SLICE_BITS-1:0] upper_inverse;
+
     always_ff @(posedge gated_clk) begin
-      symbol <= root_odd[top_index];
+      lower <= root_odd[top_index][6:0];
+      upper <= root_odd[top_index][6:0];
+      high <= root_odd[top_index][7];
     end
 
     rsd_gf_inverse #(
       .FIRST_BIT(c * SLICE_BITS),
       .BITS     (SLICE_BITS)
-    ) u_inverse (
-      .value  (symbol),
-      .inverse(inverse_table_out[c * SLICE_BITS +: SLICE_BITS])
+    ) u_lower_inverse (
+      .value  ({1'b0, lower}),
+      .inverse(lower_inverse)
     );
+
+    rsd_gf_inverse #(
+      .FIRST_BIT(c * SLICE_BITS),
+      .BITS     (SLICE_BITS)
+    ) u_upper_inverse (
+      .value  ({1'b1, upper}),
+      .inverse(upper_inverse)
+    );
+
+    assign inverse_table_out[c * SLICE_BITS +: SLICE_BITS] = high ? upper_inverse : lower_inverse;
   end
 
   always_ff @(posedge gated_clk) begin

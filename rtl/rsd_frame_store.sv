@@ -22,7 +22,7 @@ module rsd_frame_store (
   output logic [1:0]       bank_write,
   output logic [1:0][7:0]  bank_address,
   output logic [31:0]      bank_write_data,
-  output logic [31:0]      bank_write_mask,
+  output logic [1:0][31:0] bank_write_mask,
   input  logic [1:0][31:0] bank_read_data
 );
 
@@ -38,7 +38,6 @@ module rsd_frame_store (
   logic       write_pending;
   logic       write_bank;
   logic [7:0] write_address;
-  logic [1:0] write_lane;
   logic [7:0] write_symbol;
   logic       write_blocked;
   logic       write_go;
@@ -65,7 +64,6 @@ module rsd_frame_store (
 
   always_ff @(posedge clk) begin
     if (sym_valid_copy[1]) begin
-      write_lane <= sym_index[1:0];
       write_symbol <= sym_data;
     end
   end
@@ -80,7 +78,20 @@ module rsd_frame_store (
   end
 
   assign bank_write_data = {4{write_symbol}};
-  assign bank_write_mask = 32'h0000_00ff << {write_lane, 3'b000};
+
+  // Register the byte lane once per bank
+  // Each bank then decodes its own write mask, so no mask net runs between the two banks.
+  for (genvar bank = 0; bank < 2; bank++) begin : g_mask
+    (* keep *) logic [1:0] lane;
+
+    always_ff @(posedge clk) begin
+      if (sym_valid_copy[1]) begin
+        lane <= sym_index[1:0];
+      end
+    end
+
+    assign bank_write_mask[bank] = 32'h0000_00ff << {lane, 3'b000};
+  end
 
   // select the bank of the read two cycles back
   logic read_bank_delay;

@@ -18,6 +18,8 @@ module rsd_me_ring #(
 
   output logic        exit_valid,
   output logic        exit_head,
+  output logic        exit_valid_copy,
+  output logic        exit_head_copy,
   output logic [7:0]  exit_rem_r,
   output logic [7:0]  exit_rem_q,
   output logic [7:0]  exit_loc_l,
@@ -335,6 +337,26 @@ module rsd_me_ring #(
       exit_valid <= last_out.valid && last_out.lap == LAST_LAP;
     end
   end
+
+  // Register the exit flags twice
+  // Each flag steers all 29 slot bits of the Chien-Forney write vectors, over 24 loads for one flop.
+  (* keep *) logic exit_valid_twin;
+  (* keep *) logic exit_head_twin;
+
+  always_ff @(posedge closure_clk) begin
+    if (closure_rst) begin
+      exit_valid_twin <= 1'b0;
+    end else begin
+      exit_valid_twin <= last_out.valid && last_out.lap == LAST_LAP;
+    end
+  end
+
+  always_ff @(posedge closure_clk) begin
+    exit_head_twin <= last_out.head;
+  end
+
+  assign exit_valid_copy = exit_valid_twin;
+  assign exit_head_copy = exit_head_twin;
 
   always_ff @(posedge closure_clk) begin
     exit_head <= last_out.head;
