@@ -177,7 +177,7 @@ flops, from ``scan_in[i]`` to ``scan_out[i]``. Shift runs at up to 25 MHz with 4
 each side for the tester, as ``bluefish_rsd_shift.sdc`` states. During shift, hold ``scan_en`` and
 ``scan_mode`` high. ``scan_mode`` also bypasses the reset synchronizer, and the tester then drives
 the internal reset through ``rst_n``. In functional operation, tie ``scan_en`` and ``scan_mode``
-low, as the timing views assume.
+low, as the timing views assume. ``scan_out`` is then 0.
 
 Not yet delivered
 -----------------

@@ -28,7 +28,7 @@ Port               Dir    Width  Description
 ``scan_en``        in     1      scan shift enable and clock gate test enable, low in operation
 ``scan_mode``      in     1      test mode, bypasses the reset synchronizer, low in operation
 ``scan_in``        in     8      scan chain inputs
-``scan_out``       out    8      scan chain outputs, tied low until the flow stitches the chains
+``scan_out``       out    8      scan chain outputs, 0 while ``scan_mode`` is low
 =================  =====  =====  ========================================================================
 
 ``m_axis_tdata``, ``m_axis_tuser``, ``m_axis_tdest`` and ``m_axis_tlast`` are 0 whenever

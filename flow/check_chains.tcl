@@ -3,7 +3,7 @@
 set block [ord::get_db_block]
 set chain_count 8
 
-# Find the next scan input or scan output behind a net, through buffers
+# Find the next scan input or scan output behind a net, through buffers and the output gates
 proc scan_successors {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -12,7 +12,7 @@ proc scan_successors {net} {
     set master [[$inst getMaster] getName]
     if {[string match sg13g2_sdf* $master] && [[$iterm getMTerm] getName] eq "SCD"} {
       lappend found [list flop $inst]
-    } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+    } elseif {[regexp {^sg13g2_(buf|dlygate)} $master] || ([string match scan_out_gate_* [$inst getName]] && [[$iterm getMTerm] getName] eq "A")} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend found {*}[scan_successors [$output getNet]]

@@ -79,6 +79,11 @@ proc output_net {inst} {
 }
 
 # Stitch each chain from scan_in to scan_out
+set gate_master [[ord::get_db] findMaster sg13g2_and2_1]
+set mode_net [[$block findBTerm scan_mode] getNet]
+if {$mode_net eq "NULL"} {
+  error "scan: port scan_mode drives nothing"
+}
 set report [open $::env(REPORT_DIR)/3_scan_chains.txt w]
 puts $report [format "%-6s %7s  %-40s %-40s" chain flops first last]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -105,7 +110,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     $output disconnect
     odb::dbNet_destroy $old
   }
-  $output connect $net
+
+  # Gate the scan output with scan_mode
+  # The last flop of a chain may have no reset, and the port must read 0 outside test.
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+  set port_box [$output getBBox]
+  $gate setLocation [$port_box xMin] [expr {[$port_box yMax] + 10 * $dbu}]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $mode_net
+  set gated [odb::dbNet_create $block "scan_out_gated\[$chain\]"]
+  [$gate findITerm X] connect $gated
+  $output connect $gated
   puts $report [format "%-6d %7d  %-40s %-40s" $chain [llength $members] [[lindex $members 0] getName] [[lindex $members end] getName]]
 }
 close $report

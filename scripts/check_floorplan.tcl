@@ -364,13 +364,24 @@ if {![file readable $database]} {
       set index
     }]] {
       set net [[$block findBTerm "scan_out\[$index\]"] getNet]
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
-          incr chains
+      for {set step 0} {$step < 20 && $net ne "NULL"} {incr step} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+          }
         }
+        if {$driver eq ""} break
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_sdf* $master]} {
+          incr chains
+          break
+        }
+        if {![regexp {^sg13g2_(buf|dlygate)} $master] && ![string match scan_out_gate_* [$driver getName]]} break
+        set net [[$driver findITerm A] getNet]
       }
     }
-    check "scan chains" [expr {$chains == $target_chains}] "$chains of $target_chains scan outputs driven by a scan flop, $scan_flops scan flops"
+    check "scan chains" [expr {$chains == $target_chains}] "$chains of $target_chains scan outputs driven by a scan flop through buffers and the output gate, $scan_flops scan flops"
   } else {
     result NOTE "scan chains" "not judged: the flow has no scan stage yet (flow/scan.tcl), $scan_flops scan flops"
   }

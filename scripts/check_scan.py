@@ -16,7 +16,7 @@ TESTBENCH = os.path.join(os.path.dirname(os.path.abspath(__file__)), "check_scan
 
 
 def scan_targets(netlist, net, inverted, outputs):
-    """Scan data inputs and scan output ports behind a net, through buffers and inverters"""
+    """Scan data inputs and scan output ports behind a net, through buffers, inverters and the output gates"""
     found = []
     if net in outputs:
         found.append(("port", outputs[net], inverted))
@@ -24,7 +24,7 @@ def scan_targets(netlist, net, inverted, outputs):
         cell, connections = netlist.instances[inst]
         if pin == "SCD":
             found.append(("flop", inst, inverted))
-        elif is_buffer(cell) or is_inverter(cell):
+        elif is_buffer(cell) or is_inverter(cell) or (inst.startswith("scan_out_gate_") and pin == "A"):
             output = connections.get("X") or connections.get("Y")
             if output:
                 found += scan_targets(netlist, output, inverted != is_inverter(cell), outputs)
@@ -150,7 +150,8 @@ def main():
         os.remove(arguments.report)
 
     lines = [f"Scan shift check of {arguments.netlist}",
-             "Icarus Verilog with the kit cell and SRAM models at zero delay, scan_mode 1, scan_en 1, 40 ns shift clock.",
+             "Icarus Verilog with the kit cell and SRAM models, zero delay but 0.1 ns from clock to Q, scan_mode 1, scan_en 1,",
+             "40 ns shift clock.",
              f"Each chain must put out X for exactly its traced length, then {COMPARE_BITS} random bits as shifted in.", ""]
     try:
         netlist_path = arguments.netlist

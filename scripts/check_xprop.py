@@ -128,8 +128,8 @@ def main():
         os.remove(arguments.report)
 
     lines = ["Four-state check: s_axis_tready, m_axis_tvalid, m_axis_tlast, m_axis_tuser, m_axis_tdest and scan_out",
-             "must be 0 or 1 in every cycle after rst_n rises. Icarus Verilog with the kit cell and SRAM models at zero",
-             f"delay, flops start X, 16 reset cycles, 300 idle cycles, the first frame of {arguments.stimulus},",
+             "must be 0 or 1 in every cycle after rst_n rises. Icarus Verilog with the kit cell and SRAM models, zero",
+             f"delay but 0.1 ns from clock to Q, flops start X, 16 reset cycles, 300 idle cycles, the first frame of {arguments.stimulus},",
              "1,100 drain cycles."]
     failures = 0
     for netlist_path in netlists:

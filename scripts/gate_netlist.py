@@ -11,6 +11,7 @@ CELL_MODELS = [
 ]
 SRAM_MODELS = f"{KIT}/sg13g2_sram/verilog"
 SRAM_CORE = f"{SRAM_MODELS}/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+CLOCK_TO_Q = 0.1
 
 
 class NetlistError(Exception):
@@ -173,6 +174,22 @@ def run(command, log, timeout):
     return result.stdout
 
 
+def delayed_cell_models(work):
+    """A run-time copy of the cell models with a clock-to-Q delay on every flop and latch output"""
+    # At zero delay a flop behind a deeper clock branch samples the new value of its
+    # predecessor in the same time step, so shifted data arrives a cycle early.
+    with open(CELL_MODELS[0]) as models:
+        text = models.read()
+    text, count = re.subn(r"^(\s*)buf \((Q|Q_N), ", rf"\1buf #{CLOCK_TO_Q} (\2, ", text, flags=re.MULTILINE)
+    if count == 0:
+        raise NetlistError(f"no flop output found in {CELL_MODELS[0]}")
+    path = os.path.join(work, "sg13g2_stdcell_delayed.v")
+    with open(path, "w") as models:
+        models.write(text)
+    print(f"  cell models with a {CLOCK_TO_Q} ns clock-to-Q delay on {count} outputs", flush=True)
+    return path
+
+
 def simulate(netlist, testbench, top, work, plusargs, timeout=900):
     """Compile a gate netlist with the kit's models in Icarus and run it"""
     os.makedirs(work, exist_ok=True)
@@ -181,6 +198,7 @@ def simulate(netlist, testbench, top, work, plusargs, timeout=900):
     for model in models:
         if not os.path.isfile(model):
             raise NetlistError(f"model {model} is missing")
+    models[0] = delayed_cell_models(work)
     executable = os.path.join(work, f"{top}.vvp")
     # Compile without specify blocks, because Icarus refuses the kit's edge-sensitive ifnone paths.
     run(["iverilog", "-g2012", "-gno-specify", "-DFUNCTIONAL", "-s", top, "-o", executable, testbench, netlist.path]
