@@ -323,7 +323,9 @@ once into its own ``(* keep *)`` copy, so that no reset net has a large fanout. 
 are reset synchronously, and datapath registers that are qualified by a valid flag are not reset.
 
 Every flop is a scan flop. The flow stitches them into eight chains by placement order, between
-``scan_in`` and ``scan_out``, which the RTL declares with the outputs tied low. Clock gates are
+``scan_in`` and ``scan_out``, which the RTL declares with the outputs tied low. Each ``scan_out``
+is driven by the AND of its chain's last flop and ``scan_mode``, so it reads 0 in operation, also
+where the last flop has no reset. Clock gates are
 ``rsd_clock_gate`` instances, each with its test enable on ``scan_en``, so every gated flop is
 clocked during shift. The gated groups are:
 
@@ -369,6 +371,16 @@ SRAM clock pin is on the macro's core-facing edge, so no branch crosses a macro.
 are taken about 0.3 ns ahead of the flops, which gives their reads setup margin and their inputs
 hold margin.
 
+The tree builder builds each gated clock net on its own, starting at its gate, so a gate with a
+thousand registers ends about 0.45 ns after the free registers. The clock tree stage therefore
+balances the tree in two steps. Buffers in front of each early gate bring the mean arrival of its
+registers to that of the latest group, and buffers in front of each early leaf buffer bring every
+register to within 0.3 ns of the latest one. Together with the SRAM lead, this keeps the skew with
+the SRAM clock pins under 0.6 ns.
+
+The output registers are placed at their pins on the east edge, because the deframer samples them
+flop to flop and a register far from its pin drives the whole wire.
+
 Sizes and margins
 -----------------
 
@@ -400,7 +412,9 @@ clock tree                         2.4 ns insertion and 0.5 ns skew planned, SRA
 No flop drives more than 24 loads after placement, counting sinks behind buffers and inverters. The
 planned clones, each marked ``(* keep *)`` and listed with the net it splits, are the input symbol
 register, the sorter's incoming reliability and locator registers, the erasure root register and
-each ring cell's swap and pass selects.
+each ring cell's swap and pass selects. Two more were added after placement: the Chien-Forney
+denominator has one register copy for each half of each inverse-table slice, and the frame store
+registers its byte lane once for each bank, so that each bank decodes its own write mask.
 
 The limits stand in ``signoff/bluefish_rsd.limits.toml``. The derived figures below hold at 8 cells.
 Slack, cell count, area and insertion delay are measured at the first synthesis and placement and

@@ -15,9 +15,6 @@ set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
 set core [$block getCoreArea]
 
-# Buffer the scan outputs, which placement left on their last flops
-buffer_ports -outputs
-
 # Build the trunk from the clock pin to the core centre
 # The buffers stand on a straight line at equal steps, the last one at the centre, and
 # that one drives every sink of the clock. The tree below it is built from there.
@@ -77,27 +74,153 @@ set ::clock_tree_built 1
 source flow/timing.tcl
 estimate_parasitics -placement
 
+# Balance the clock gates' branches and the leaves of the tree
+# The tree builder builds each gated net on its own from the gate, so the gates with the
+# most registers come out up to 0.45 ns after the free registers, and the free tree
+# itself spreads over 0.35 ns. Buffers go in front of the early gates first, then in
+# front of the registers that still arrive more than skew_window ahead of the latest
+# one. Counts come from the delay that a buffer added in the first pass, so the tree is
+# timed a few times rather than once a buffer.
+set balance_buffer sg13g2_buf_2
+set step_delay 0.1
+set skew_window 0.25
+
+proc register_arrivals {} {
+  sta::worst_slack_cmd max
+  set arrivals {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [concat sg13g2_slgcp_1 [::clock_arrival::macros]]] clk] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    dict set arrivals [$inst findITerm [$pin port_name]] [expr {[dict get $corners slow] * 1e9}]
+  }
+  return $arrivals
+}
+
+proc pin_arrival {iterm} {
+  set sta_pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set arrivals [::clock_arrival::at_vertex [lindex [$sta_pin vertices] 0] rise]
+  if {![dict exists $arrivals clk]} {
+    return ""
+  }
+  return [expr {[dict get $arrivals clk slow] * 1e9}]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+proc insert_clock_buffers {iterms count name x y {y_step 0}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set net [[lindex $iterms 0] getNet]
+  for {set index 1} {$index <= $count} {incr index} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::balance_buffer] "${name}_$index"]
+    $buffer setLocation $x [expr {round($y + $y_step * $index * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "${name}_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+  }
+  if {$count > 0} {
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+}
+
+proc gate_groups {arrivals} {
+  set groups {}
+  dict for {iterm arrival} $arrivals {
+    set driver [net_driver [$iterm getNet]]
+    for {set depth 0} {$depth < 30 && $driver ne ""} {incr depth} {
+      set master [[$driver getMaster] getName]
+      if {$master eq "sg13g2_slgcp_1" || ![string match sg13g2_buf* $master] || [string match clock_trunk_* [$driver getName]]} break
+      set driver [net_driver [[$driver findITerm A] getNet]]
+    }
+    if {$driver ne "" && [[$driver getMaster] getName] eq "sg13g2_slgcp_1"} {
+      dict lappend groups $driver $arrival
+    } else {
+      dict lappend groups free $arrival
+    }
+  }
+  return $groups
+}
+
+# Delay the early gates to the latest group's mean, in two passes
+set added {}
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set groups [gate_groups [register_arrivals]]
+  set means [dict map {gate values} $groups {mean $values}]
+  if {$pass == 2 && [dict size $added] > 0} {
+    set steps [dict values [dict map {gate count} $added {expr {([dict get $means $gate] - [dict get $first_means $gate]) / $count}}]]
+    set step_delay [expr {min(0.2, max(0.05, [mean $steps]))}]
+    puts [format "Measured %.3f ns a balancing buffer" $step_delay]
+  }
+  set first_means $means
+  set latest_mean [tcl::mathfunc::max {*}[dict values $means]]
+  set added {}
+  dict for {gate mean} $means {
+    if {$gate eq "free"} continue
+    set count [expr {int(($latest_mean - $mean) / $step_delay)}]
+    if {$count <= 0} continue
+    lassign [$gate getLocation] x y
+    insert_clock_buffers [list [$gate findITerm CLK]] $count "clock_balance_[$gate getId]_$pass" $x $y
+    dict set added $gate $count
+    puts [format "Pass %d, %s: %d registers at %.3f ns mean, %d buffers toward %.3f ns" \
+      $pass [$gate getName] [llength [dict get $groups $gate]] $mean $count $latest_mean]
+  }
+  estimate_parasitics -placement
+}
+
+# Delay the early registers of each leaf net to the window below the latest register
+# The early registers of a net move behind a chain of buffers of their own, which is sized
+# for the earliest of them.
+set arrivals [register_arrivals]
+set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+set floor [expr {$latest - $skew_window}]
+set early {}
+dict for {iterm arrival} $arrivals {
+  if {$arrival < $floor} {
+    dict lappend early [$iterm getNet] [list $iterm $arrival]
+  }
+}
+set leaf_buffers 0
+dict for {net members} $early {
+  set earliest [tcl::mathfunc::min {*}[lmap member $members {lindex $member 1}]]
+  set count [expr {round(($floor - $earliest) / $step_delay)}]
+  if {$count <= 0} continue
+  lassign [[[lindex $members 0 0] getInst] getLocation] x y
+  insert_clock_buffers [lmap member $members {lindex $member 0}] $count "clock_balance_[$net getId]_leaf" $x $y
+  incr leaf_buffers $count
+}
+puts [format "Leaf balancing buffers: %d for %d nets, window %.3f to %.3f ns" $leaf_buffers [dict size $early] $floor $latest]
+estimate_parasitics -placement
+
 # Delay each memory clock to about 0.3 ns ahead of the flops
 # The tree builder puts the memories on a short macro branch, about 0.9 ns ahead of the
 # flops at the slow corner. Buffers in front of each memory clock pin take it back to
-# 0.3 ns ahead, which keeps read setup margin and the skew limit.
+# 0.3 ns ahead, which keeps read setup margin and the skew limit. They stand in a column
+# from the pin into the core.
 set memory_lead 0.3
-set delay_buffer sg13g2_buf_2
-set flop_arrivals {}
-dict for {pin corners} [dict get [::clock_arrival::latencies [concat sg13g2_slgcp_1 [::clock_arrival::macros]]] clk] {
-  lappend flop_arrivals [expr {[dict get $corners slow] * 1e9}]
-}
-set flop_mean [expr {[tcl::mathop::+ {*}$flop_arrivals] / [llength $flop_arrivals]}]
+set flop_mean [mean [dict values [register_arrivals]]]
 set memory_target [expr {$flop_mean - $memory_lead}]
 set core_middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set memory_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set clock_pin ""
-  sta::worst_slack_cmd max
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} continue
-    set sta_pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-    if {[dict exists [::clock_arrival::at_vertex [lindex [$sta_pin vertices] 0] rise] clk]} {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL" && [pin_arrival $iterm] ne ""} {
       set clock_pin $iterm
       break
     }
@@ -105,25 +228,18 @@ foreach inst [$block getInsts] {
   if {$clock_pin eq ""} {
     error "cts: no clocked clock pin on [$inst getName]"
   }
+  lappend memory_pins $clock_pin [expr {max(0, round(($memory_target - [pin_arrival $clock_pin]) / $step_delay))}]
+}
+foreach {clock_pin count} $memory_pins {
   lassign [$clock_pin getAvgXY] found pin_x pin_y
-  set step [expr {$pin_y < $core_middle_y ? 1 : -1}]
-  for {set count 1} {$count <= 12} {incr count} {
-    sta::worst_slack_cmd max
-    set arrival [expr {[dict get [::clock_arrival::at_vertex [lindex [$sta_pin vertices] 0] rise] clk slow] * 1e9}]
-    if {$arrival >= $memory_target - 0.05} break
-    set net [$clock_pin getNet]
-    set buffer [odb::dbInst_create $block [$db findMaster $delay_buffer] "clock_memory_delay_[$inst getId]_$count"]
-    $buffer setLocation [expr {round($pin_x - 2 * $dbu)}] [expr {round($pin_y + $step * (12 + 4 * $count) * $dbu)}]
-    $buffer setPlacementStatus PLACED
-    $clock_pin disconnect
-    [$buffer findITerm A] connect $net
-    set delayed [odb::dbNet_create $block "clock_memory_delay_[$inst getId]_$count"]
-    $delayed setSigType CLOCK
-    [$buffer findITerm X] connect $delayed
-    $clock_pin connect $delayed
-    estimate_parasitics -placement
-  }
-  puts [format "%s clock: %d delay buffers, %.3f ns (flop mean %.3f ns)" [$inst getName] [expr {$count - 1}] $arrival $flop_mean]
+  set y_step [expr {$pin_y < $core_middle_y ? 4 : -4}]
+  insert_clock_buffers [list $clock_pin] $count "clock_memory_delay_[[$clock_pin getInst] getId]" [expr {round($pin_x - 2 * $dbu)}] \
+    [expr {round($pin_y + 3 * $y_step * $dbu)}] $y_step
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+foreach {clock_pin count} $memory_pins {
+  puts [format "%s clock: %d delay buffers, %.3f ns (flop mean %.3f ns)" [[$clock_pin getInst] getName] $count [pin_arrival $clock_pin] $flop_mean]
 }
 detailed_placement
 estimate_parasitics -placement

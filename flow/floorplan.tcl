@@ -109,6 +109,14 @@ set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_width [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_width}]
 set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
 
+# Keep the outline of the RTL freeze
+# Clones added after the freeze moved the synthesized area by a few tenths of a percent,
+# and the outline must not follow them. The sizing above is still reported against it.
+set sized_width $core_width
+set sized_height $core_height
+set core_width 1629.12
+set core_height 1020.60
+
 # Leave a margin for pin access around the core
 set margin_x [expr {21 * $site_width}]
 set margin_y [expr {3 * $row_height}]
@@ -239,7 +247,8 @@ puts $report "cell area (synthesized)  [format %.0f $cell_area] um2"
 puts $report "macro area               [format %.0f $macro_area] um2"
 puts $report "target utilization       $utilization"
 puts $report "core area needed         [format %.0f $core_area] um2"
-puts $report "core                     [format %.2f $core_width] x [format %.2f $core_height] um"
+puts $report "core at this area        [format %.2f $sized_width] x [format %.2f $sized_height] um"
+puts $report "core, frozen outline     [format %.2f $core_width] x [format %.2f $core_height] um"
 puts $report "die                      [format %.2f [expr {$core_right + $margin_x}]] x [format %.2f [expr {$core_top + $margin_y}]] um"
 puts $report "utilization at this size [format %.1f [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]] %"
 foreach name {u_list_ram u_poly_ram u_frame_ram0 u_frame_ram1 u_corr_ram} {

@@ -145,13 +145,15 @@ gds: $(BUILD_DIR)/6_final.gds $(REPORT_DIR)/6_final.png
 
 # Full sign-off from a clean checkout
 # OWN_CHECKS names the project's own check targets, which run after the command.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 OWN_CHECKS ?=
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+SIGNOFF_ARGS ?=
 
 signoff:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) synth-units gds
 	status=0; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT) 2>&1 | tee $(LOG_DIR)/signoff.log || status=1; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(LOG_DIR)/signoff.log || status=1; \
 	$(if $(strip $(OWN_CHECKS)),$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k $(OWN_CHECKS) || status=1;) \
 	exit $$status
 

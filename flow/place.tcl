@@ -9,17 +9,42 @@ source flow/timing.tcl
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
+# Hold the output registers beside their pins
+# The deframer samples these registers flop to flop. Left to the placer, they sat in the
+# middle of the core and drove 900 um of wire to the east edge, over the capacitance limit.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set port_registers {}
+foreach bterm [$block getBTerms] {
+  if {![string match m_axis_* [$bterm getName]]} continue
+  set drivers [lmap iterm [[$bterm getNet] getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    $iterm getInst
+  }]
+  if {[llength $drivers] != 1 || ![string match sg13g2_*df* [[[lindex $drivers 0] getMaster] getName]]} {
+    error "place: [$bterm getName] is not driven by one register"
+  }
+  set register [lindex $drivers 0]
+  set pin_box [$bterm getBBox]
+  set width [[$register getMaster] getWidth]
+  $register setLocation [expr {[$core xMax] - $width - 10 * $dbu}] [$pin_box yMin]
+  $register setPlacementStatus FIRM
+  lappend port_registers $register
+}
+puts "Output registers held at their pins: [llength $port_registers]"
+
 # Place globally with the pins fixed by the floorplan
 set density 0.65
 global_placement -density $density -timing_driven -pad_left 1 -pad_right 1
+foreach register $port_registers {
+  $register setPlacementStatus PLACED
+}
 
-# Buffer the functional outputs
-# The scan outputs are left undriven here, so each chain ends right on its last flop.
+# Stitch the scan chains by placement, then buffer every port
+source flow/scan.tcl
 estimate_parasitics -placement
 buffer_ports -outputs
-
-# Stitch the scan chains by placement and buffer the inputs
-source flow/scan.tcl
 buffer_ports -inputs
 
 # Repair slew, capacitance and fanout
