@@ -330,14 +330,6 @@ module rsd_me_ring #(
 
   // The head of a trial injected in cycle c is at the exit in cycle
   // c + 34 * LAPS + 2 * RING_CELLS - 31 (121, 93 and 69 cycles for 8, 11 and 16 cells).
-  always_ff @(posedge closure_clk) begin
-    if (closure_rst) begin
-      exit_valid <= 1'b0;
-    end else begin
-      exit_valid <= last_out.valid && last_out.lap == LAST_LAP;
-    end
-  end
-
   // Register the exit flags twice
   // Each flag steers all 29 slot bits of the Chien-Forney write vectors, over 24 loads for one flop.
   (* keep *) logic exit_valid_twin;
@@ -345,14 +337,12 @@ module rsd_me_ring #(
 
   always_ff @(posedge closure_clk) begin
     if (closure_rst) begin
+      exit_valid <= 1'b0;
       exit_valid_twin <= 1'b0;
     end else begin
+      exit_valid <= last_out.valid && last_out.lap == LAST_LAP;
       exit_valid_twin <= last_out.valid && last_out.lap == LAST_LAP;
     end
-  end
-
-  always_ff @(posedge closure_clk) begin
-    exit_head_twin <= last_out.head;
   end
 
   assign exit_valid_copy = exit_valid_twin;
@@ -360,6 +350,7 @@ module rsd_me_ring #(
 
   always_ff @(posedge closure_clk) begin
     exit_head <= last_out.head;
+    exit_head_twin <= last_out.head;
     exit_rem_r <= last_out.rem_r;
     exit_rem_q <= last_out.rem_q;
     exit_loc_l <= last_out.loc_l;
