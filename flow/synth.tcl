@@ -30,7 +30,7 @@ delete t:\$print
 
 # Carry keep from register variables to their flops
 setattr -set keep 1 a:keep %ci1:+\[Q\] t:\$*dff* %i
-tee -o $reports/synth_keep.txt select -list a:keep t:\$*dff* %i
+tee -o $reports/[expr {$hierarchical ? "synth_units_keep.txt" : "synth_keep.txt"}] select -list a:keep t:\$*dff* %i
 
 # Keep one module per unit for the count
 if {$hierarchical} {

@@ -163,10 +163,8 @@ module bluefish_rsd #(
   logic        poly_read;
   logic [7:0]  poly_read_address;
   logic [63:0] poly_rdata;
-  logic        exit_valid;
-  logic        exit_head;
-  logic        exit_valid_copy;
-  logic        exit_head_copy;
+  logic [2:0]  exit_valid;
+  logic [2:0]  exit_head;
   logic        exit_parity;
   logic [1:0]  exit_trial;
   logic [4:0]  exit_stop_degree;
@@ -193,8 +191,6 @@ module bluefish_rsd #(
     .poly_read_busy   (poly_read_busy),
     .exit_valid       (exit_valid),
     .exit_head        (exit_head),
-    .exit_valid_copy  (exit_valid_copy),
-    .exit_head_copy   (exit_head_copy),
     .exit_parity      (exit_parity),
     .exit_trial       (exit_trial),
     .exit_stop_degree (exit_stop_degree),
@@ -224,8 +220,6 @@ module bluefish_rsd #(
     .scan_en          (scan_en),
     .exit_valid       (exit_valid),
     .exit_head        (exit_head),
-    .exit_valid_copy  (exit_valid_copy),
-    .exit_head_copy   (exit_head_copy),
     .exit_parity      (exit_parity),
     .exit_trial       (exit_trial),
     .exit_stop_degree (exit_stop_degree),

@@ -9,10 +9,8 @@ module rsd_chien_forney
   input  logic        rst,
   input  logic        scan_en,
 
-  input  logic        exit_valid,
-  input  logic        exit_head,
-  input  logic        exit_valid_copy,
-  input  logic        exit_head_copy,
+  input  logic [2:0]  exit_valid,
+  input  logic [2:0]  exit_head,
   input  logic [7:0]  exit_rem_r,
   input  logic [7:0]  exit_rem_q,
   input  logic [7:0]  exit_loc_l,
@@ -146,7 +144,7 @@ module rsd_chien_forney
   logic [SIGMA_TERMS-1:0] head_clear;
 
   always_comb begin
-    choose_r = exit_head ? (exit_deg_r < {1'b0, exit_stop_degree}) : choose_r_held;
+    choose_r = exit_head[0] ? (exit_deg_r < {1'b0, exit_stop_degree}) : choose_r_held;
     head_degree = choose_r ? exit_deg_r : exit_deg_q;
     for (int k = 0; k < SIGMA_TERMS; k++) begin
       head_select[k] = {1'b0, head_degree} + 7'd1 == 7'(k);
@@ -169,19 +167,19 @@ module rsd_chien_forney
       in_valid <= 1'b0;
       in_head <= 1'b0;
     end else begin
-      in_valid <= exit_valid;
-      in_head <= exit_valid && exit_head;
+      in_valid <= exit_valid[0];
+      in_head <= exit_valid[0] && exit_head[0];
     end
   end
 
-  // steer the upper slot bits from the second copy of the exit flags
+  // steer each half of the slot bits from its own copy of the exit flags
   logic [SIGMA_TERMS-1:0] slot_valid;
   logic [SIGMA_TERMS-1:0] slot_head;
 
   always_comb begin
     for (int k = 0; k < SIGMA_TERMS; k++) begin
-      slot_valid[k] = k < SIGMA_TERMS / 2 ? exit_valid : exit_valid_copy;
-      slot_head[k] = k < SIGMA_TERMS / 2 ? exit_head : exit_head_copy;
+      slot_valid[k] = exit_valid[k < SIGMA_TERMS / 2 ? 1 : 2];
+      slot_head[k] = exit_head[k < SIGMA_TERMS / 2 ? 1 : 2];
     end
   end
 
@@ -197,7 +195,7 @@ module rsd_chien_forney
       end
       write_clear[k] <= slot_valid[k] && slot_head[k] && head_clear[k];
     end
-    if (exit_valid && exit_head) begin
+    if (exit_valid[0] && exit_head[0]) begin
       in_trial <= exit_trial;
       in_parity <= exit_parity;
       in_stop <= exit_stop_degree;
@@ -756,18 +754,18 @@ module rsd_chien_forney
 
   assign unit_busy = in_valid || capture_waiting || search_valid || sum_valid || root_valid || serial_valid
                      || inverse_valid || corr_write || decide_valid || verdict_valid || result_valid;
-  assign unit_enable = unit_rst || exit_valid || unit_busy;
+  assign unit_enable = unit_rst || exit_valid[0] || unit_busy;
 
   // check the schedule
   always_ff @(posedge clk) begin
     if (!rst && !unit_rst) begin
-      if (exit_valid && exit_head) begin
+      if (exit_valid[0] && exit_head[0]) begin
         assert (exit_done)
           else $error("exit head without done");
         assert (exit_stop_degree <= 5'd28 && head_degree < {1'b0, exit_stop_degree})
           else $error("exit head degree %0d not below stop degree %0d", head_degree, exit_stop_degree);
       end
-      if (!CAPTURE_SET && exit_valid && exit_head) begin
+      if (!CAPTURE_SET && exit_valid[0] && exit_head[0]) begin
         assert (!search_valid && !sum_valid && !root_valid)
           else $error("exit head while the search still runs");
       end

@@ -16,10 +16,8 @@ module rsd_me_ring #(
   input  logic [63:0] poly_rdata,
   output logic        poly_read_busy,
 
-  output logic        exit_valid,
-  output logic        exit_head,
-  output logic        exit_valid_copy,
-  output logic        exit_head_copy,
+  output logic [2:0]  exit_valid,
+  output logic [2:0]  exit_head,
   output logic [7:0]  exit_rem_r,
   output logic [7:0]  exit_rem_q,
   output logic [7:0]  exit_loc_l,
@@ -274,7 +272,7 @@ module rsd_me_ring #(
   logic closure_active;
 
   always_comb begin
-    closure_active = exit_valid;
+    closure_active = exit_valid[0];
     for (int i = 0; i < CLOSURE_LENGTH; i++) begin
       closure_active = closure_active || closure[i].valid;
     end
@@ -328,29 +326,30 @@ module rsd_me_ring #(
 
   assign closure_out = closure[CLOSURE_LENGTH - 1];
 
+  // Register the exit flags in three copies
   // The head of a trial injected in cycle c is at the exit in cycle
   // c + 34 * LAPS + 2 * RING_CELLS - 31 (121, 93 and 69 cycles for 8, 11 and 16 cells).
-  // Register the exit flags twice
-  // Each flag steers all 29 slot bits of the Chien-Forney write vectors, over 24 loads for one flop.
-  (* keep *) logic exit_valid_twin;
-  (* keep *) logic exit_head_twin;
+  // Copy 0 serves the single uses, and copies 1 and 2 each steer half of the 29 slot bits
+  // of the Chien-Forney write vectors. One flop for all of them drove over 24 loads.
+  for (genvar c = 0; c < 3; c++) begin : g_exit
+    (* keep *) logic valid;
+    (* keep *) logic head;
 
-  always_ff @(posedge closure_clk) begin
-    if (closure_rst) begin
-      exit_valid <= 1'b0;
-      exit_valid_twin <= 1'b0;
-    end else begin
-      exit_valid <= last_out.valid && last_out.lap == LAST_LAP;
-      exit_valid_twin <= last_out.valid && last_out.lap == LAST_LAP;
+    (* keep *)
+    always_ff @(posedge closure_clk) begin
+      if (closure_rst) begin
+        valid <= 1'b0;
+      end else begin
+        valid <= last_out.valid && last_out.lap == LAST_LAP;
+      end
+      head <= last_out.head;
     end
+
+    assign exit_valid[c] = valid;
+    assign exit_head[c] = head;
   end
 
-  assign exit_valid_copy = exit_valid_twin;
-  assign exit_head_copy = exit_head_twin;
-
   always_ff @(posedge closure_clk) begin
-    exit_head <= last_out.head;
-    exit_head_twin <= last_out.head;
     exit_rem_r <= last_out.rem_r;
     exit_rem_q <= last_out.rem_q;
     exit_loc_l <= last_out.loc_l;
