@@ -412,9 +412,11 @@ clock tree                         2.4 ns insertion and 0.5 ns skew planned, SRA
 No flop drives more than 24 loads after placement, counting sinks behind buffers and inverters. The
 planned clones, each marked ``(* keep *)`` and listed with the net it splits, are the input symbol
 register, the sorter's incoming reliability and locator registers, the erasure root register and
-each ring cell's swap and pass selects. Two more were added after placement: the Chien-Forney
-denominator has one register copy for each half of each inverse-table slice, and the frame store
-registers its byte lane once for each bank, so that each bank decodes its own write mask.
+each ring cell's swap and pass selects. Three more were added after placement. The Chien-Forney
+denominator has one register copy for each half of each inverse-table slice. The ring's exit flags
+have three copies, one for their single uses and one for each half of the Chien-Forney write
+vectors. The frame store registers its byte lane once for each bank, so that each bank decodes its
+own write mask.
 
 The limits stand in ``signoff/bluefish_rsd.limits.toml``. The derived figures below hold at 8 cells.
 Slack, cell count, area and insertion delay are measured at the first synthesis and placement and
