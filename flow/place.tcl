@@ -41,7 +41,7 @@ foreach register $port_registers {
   $register setPlacementStatus PLACED
 }
 
-# Stitch the scan chains by placement, then buffer every port
+# Stitch the scan chains by placement, then buffer the functional ports
 source flow/scan.tcl
 estimate_parasitics -placement
 buffer_ports -outputs

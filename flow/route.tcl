@@ -60,14 +60,17 @@ set_global_routing_layer_adjustment Metal5 0.15
 global_route -guide_file $build/5_route.guide -congestion_iterations 30 \
   -congestion_report_file $reports/5_1_congestion.rpt -verbose
 
-# Repair capacitance and hold on global-route parasitics
-# Sign-off extracts with 12 % more capacitance at the slow corner, and the routed wires cost
-# the SRAM input paths up to 0.15 ns of hold against the placement estimate, so both are
-# repaired here with margins.
+# Repair slew, capacitance and hold on global-route parasitics
+# The routed wires cost the SRAM input paths up to 0.15 ns of hold against the placement
+# estimate. Sign-off's extraction gave long Metal5 wires 0.135 fF/um against the estimate's
+# 0.086 and twice its resistance, and buf_1 drivers of the frame bank inputs then reached
+# 0.94 to 1.06 ns of slew against 0.595. Slew is therefore repaired with a wide margin,
+# and again after hold repair, whose buffers drive some of those nets.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -slew_margin 15 -cap_margin 15
+repair_design -slew_margin 40 -cap_margin 20
 repair_timing -hold -hold_margin 0.12
+repair_design -slew_margin 40 -cap_margin 20
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
 

@@ -80,6 +80,7 @@ proc output_net {inst} {
 
 # Stitch each chain from scan_in to scan_out
 set gate_master [[ord::get_db] findMaster sg13g2_and2_1]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
 set mode_net [[$block findBTerm scan_mode] getNet]
 if {$mode_net eq "NULL"} {
   error "scan: port scan_mode drives nothing"
@@ -111,17 +112,24 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     odb::dbNet_destroy $old
   }
 
-  # Gate the scan output with scan_mode
+  # Gate the scan output with scan_mode, then buffer the port
   # The last flop of a chain may have no reset, and the port must read 0 outside test.
+  # The buffer is placed here, because buffer_ports does not see nets made in this script.
   set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
   set port_box [$output getBBox]
-  $gate setLocation [$port_box xMin] [expr {[$port_box yMax] + 10 * $dbu}]
+  $gate setLocation [$port_box xMin] [expr {[$port_box yMax] + 14 * $dbu}]
   $gate setPlacementStatus PLACED
   [$gate findITerm A] connect $net
   [$gate findITerm B] connect $mode_net
   set gated [odb::dbNet_create $block "scan_out_gated\[$chain\]"]
   [$gate findITerm X] connect $gated
-  $output connect $gated
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  $buffer setLocation [$port_box xMin] [expr {[$port_box yMax] + 6 * $dbu}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $gated
+  set port_net [odb::dbNet_create $block "scan_out_port\[$chain\]"]
+  [$buffer findITerm X] connect $port_net
+  $output connect $port_net
   puts $report [format "%-6d %7d  %-40s %-40s" $chain [llength $members] [[lindex $members 0] getName] [[lindex $members end] getName]]
 }
 close $report

@@ -44,7 +44,8 @@ if {$hierarchical} {
 # Run generic synthesis
 # The coarse steps are those of synth, but memories are not widened: widening packs two
 # array words into one register word, and the register names would then no longer
-# name the RTL's words.
+# name the RTL's words. Read ports take no registers either: that moved the registers
+# in front of the inverse tables behind them, as registers that the RTL does not have.
 synth -top $design -flatten -run :coarse
 yosys proc
 check
@@ -61,7 +62,7 @@ opt_clean
 alumacc
 share
 opt
-memory -nomap -nowiden
+memory -nomap -nowiden -nordff
 opt_clean
 synth -top $design -noabc -run fine:check
 opt -purge
