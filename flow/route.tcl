@@ -64,13 +64,14 @@ global_route -guide_file $build/5_route.guide -congestion_iterations 30 \
 # The routed wires cost the SRAM input paths up to 0.15 ns of hold against the placement
 # estimate. Sign-off's extraction gave long Metal5 wires 0.135 fF/um against the estimate's
 # 0.086 and twice its resistance, and buf_1 drivers of the frame bank inputs then reached
-# 0.94 to 1.06 ns of slew against 0.595. Slew is therefore repaired with a wide margin,
-# and again after hold repair, whose buffers drive some of those nets.
+# 0.94 to 1.06 ns of slew against 0.595, and the scan_in[7] port buffer 328.5 fF against
+# 300. Slew and capacitance are therefore repaired with wide margins, and again after hold
+# repair, whose buffers drive some of those nets.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -slew_margin 40 -cap_margin 20
+repair_design -slew_margin 40 -cap_margin 50
 repair_timing -hold -hold_margin 0.12
-repair_design -slew_margin 40 -cap_margin 20
+repair_design -slew_margin 40 -cap_margin 50
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
 
