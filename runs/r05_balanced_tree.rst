@@ -5,8 +5,9 @@ This run rebuilt the macro from a clean clone of commit 84746b3 (``make signoff
 SIGNOFF_ARGS=--record``, eight threads). It carried the fixes that run r04 called for: register
 clones for the fanout rule, one write mask per frame bank, a scan_mode gate on each scan output,
 output registers held at their pins, the frozen outline, and clock tree balancing. The sign-off
-command was stopped during DRC, because two of its checks had already failed for reasons with a
-clear fix. DRC, the verdict and the record were not reached. Its design is the same as the trial
+command was stopped during DRC, by the command that stopped a later run's first attempt and
+matched this run too. Two of its checks had already failed, each with a clear fix. DRC, the
+verdict and the record were not reached. Its design is the same as the trial
 build in the working folder, on which the own checks below were run.
 
 Sign-off checks
