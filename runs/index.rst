@@ -15,6 +15,12 @@ r03    86909ba   sign-off        +0.283    0        -0.047 (slow)    0         3
                                                                                           248,412 macros
 r04    624d646   sign-off        +0.485    0        +0.054 (fast)    0         0      737,269 cells,
                                                                                           248,412 macros
+r05    84746b3   sign-off,       +0.480    0        +0.045 (fast)    0         n/a    740,674 cells,
+                 stopped in DRC                                                           248,412 macros
+r06    c935674   sign-off        +0.382    0        +0.048 (fast)    0         0      746,029 cells,
+                                                                                          248,412 macros
+r07    3c627d0   sign-off        +0.430    0        +0.051 (fast)    0         0      751,290 cells,
+                                                                                          248,412 macros
 =====  ========  ==============  ========  =======  ===============  ========  =====  ================
 
 Records
@@ -26,3 +32,8 @@ Records
   figures are sign-off's, with extracted parasitics and propagated clocks.
 * ``r04_rebuild_signoff.rst``: a clean rebuild with the fixes of r03, open only on electrical
   and record once the stale pending rows are removed.
+* ``r05_balanced_tree.rst``: the balanced clock tree and the r04 fixes; electrical and RTL
+  comparison misses with their causes, stopped during DRC.
+* ``r06_one_electrical_miss.rst``: every check passes but one port buffer's capacitance.
+* ``r07_signoff.rst``: the same design with a wider capacitance margin at global route:
+  ``SIGNOFF PASS`` and every own check passes.

@@ -7,67 +7,76 @@ Bluefish-RSD is a CCSDS RS(255,223) errors-and-erasures decoder with generalized
 of every frame at a constant latency of 704 cycles. The key equation is solved by a ring of eight
 modified-Euclidean cells. The macro holds five single-port SRAMs.
 
-![Routed macro, run r04](runs/routed.png)
+![Routed macro, run r07](runs/routed.png)
 
-The design is **not signed off**. It is routed and streamed. Its first full sign-off run (r03,
-commit 86909ba) ended in `SIGNOFF FAIL`. A clean rebuild with the fixes that r03 called for (r04,
-commit 624d646) passes every sign-off check but electrical and the record, DRC and LVS included.
-The misses are listed in `signoff/pending` with their figures and causes.
+The macro is **signed off**: a clean rebuild from commit 3c627d0 (run r07, `make signoff`) ended
+in `SIGNOFF PASS`, and every own check of the project passed on it. Three figures sit at their
+limits (clock insertion delay, the Chien-Forney sum stage and one flop's fanout), as the last
+section says. The pending list `signoff/pending` is empty.
 
 ## Targets and results
 
-| Target | Limit | Result | Run, commit |
+Figures are from run r07 (clean clone of commit 3c627d0, `make signoff`) unless the row says
+otherwise. Records of each run are in `runs/`.
+
+| Target | Limit | Result | Run |
 |---|---|---|---|
-| Decoded output bit-exact against the reference model | every frame | 11 of 11 bench runs pass, also on the synthesized and final netlists | r04, 624d646 |
-| Sustained input rate (`bench_throughput_mbps`) | at least 384 Mb/s | 384.25 Mb/s | r04, 624d646 |
-| Latency, last symbol in to first data symbol out | at most 720 cycles, constant | 704 on every frame | r04, 624d646 |
-| Coverage of lines and branches | 90% | 100% and 99.5% | r03, 86909ba |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | r04, 624d646 |
-| Cells (locked ceiling) | 60,000 | 38,507 synthesized, about 5,100 of them tie cells | r04, 624d646 |
-| Setup at 6.94 ns, 0.21 ns uncertainty, 5% derate | slack at least 0 | +0.485 ns slow corner, routed | r04, 624d646 |
-| Hold, every corner, 0.05 ns uncertainty | slack at least 0 | +0.054 ns fast corner | r04, 624d646 |
-| Port budgets, 3.1 ns in and 2.8 ns out | met | met in the sign-off timing | r04, 624d646 |
-| Clock insertion delay, SRAM clock pins included | 2.7 ns | 2.544 ns | r04, 624d646 |
-| Clock skew, SRAM clock pins included | 0.6 ns | 0.687 ns | r04, open |
-| Ring and Chien-Forney stages after routing | 90% of the period | 87.8% worst (Chien-Forney sum), ring cells 75.0% | r04, 624d646 |
-| Flop fanout after placement | 24 loads | one flop at 25 | r04, open |
-| Starting utilization | 54% | 53.8% sized, 55.0% placed | r04, 624d646 |
-| Slew and capacitance | Liberty's limits | 8 SRAM bit-mask pins over the slew limit, one port wire over 300 fF | r04, open |
-| Static IR drop | 3% per rail | 0.13% (feed points as the integration notes assume) | r04, 624d646 |
-| DRC and LVS | clean | both clean, 0 router markers | r04, 624d646 |
-| Scan shift and four-state checks | pass | chains 3 to 5 fail at zero delay; scan_out unknown after reset | r04, open |
-| Sign-off (`signoff run`) | SIGNOFF PASS | 23 checks pass; electrical fails, record open | r04, open |
+| Decoded output bit-exact against the reference model | every frame | 11 of 11 bench runs pass, and 22 of 22 netlist simulations | r07 |
+| Sustained input rate (`bench_throughput_mbps`) | at least 384 Mb/s | 384.25 Mb/s | r07 |
+| Latency, last symbol in to first data symbol out | at most 720 cycles, constant | 704 on every frame | r07 |
+| Coverage of lines and branches | 90% | 100% and 99.5% | r07 |
+| Mutants caught | 85% of all, 70% in control | 30 of 30, 19 of 20 in control | r07 |
+| Cells, buffers and ties aside (locked ceiling) | 90,000 (60,000 planned) | 33,006 (38,585 synthesized, with about 5,100 tie cells) | r07 |
+| Setup at 6.94 ns, 0.21 ns uncertainty, 5% derate | slack at least 0 | +0.430 ns slow corner, routed | r07 |
+| Hold, every corner, 0.05 ns uncertainty | slack at least 0 | +0.051 ns fast corner | r07 |
+| Port budgets, 3.1 ns in and 2.8 ns out | met | met in both modes at every corner | r07 |
+| Clock insertion delay, SRAM clock pins included | 2.7 ns | 2.698 ns | r07 |
+| Clock skew, SRAM clock pins included | 0.6 ns | 0.450 ns (0.386 ns over registers alone, sign-off) | r07 |
+| Ring and Chien-Forney stages after routing | 90% of the period | 89.1% worst (Chien-Forney sum) | r07 |
+| Flop fanout after placement | 24 loads | 24 at most | r07 |
+| Starting utilization | 54% | 54.0% at the frozen outline, 55.3% placed | r07 |
+| Slew and capacitance | Liberty's limits | no pin over | r07 |
+| Static IR drop | 3% per rail | 0.10% (feed points as the integration notes assume) | r07 |
+| DRC and LVS | clean | both clean, 0 router markers | r07 |
+| Scan shift and four-state checks | pass | eight chains shift 5,065 flops without a mismatch; no control output unknown after reset | r07 |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass | r07 |
 
 ## RTL freeze
 
-The RTL is frozen at commit ac0bbd3, the last change that the reports called for (register
-clones for the 24-load rule). From then on an RTL change needs a reason from a report, a review or
-a failing test. Synthesis of the frozen RTL with scan flops gives 646,848 um2 of cells and
-248,412 um2 of SRAM macros. At 54% starting utilization and a 1.6:1 aspect this gives a core of
-1629.12 x 1020.60 um and a die of 1649.28 x 1043.28 um.
+The RTL was frozen at commit ac0bbd3, the last change that the reports called for then. Synthesis
+of the frozen RTL with scan flops gave 646,848 um2 of cells and 248,412 um2 of SRAM macros. At 54%
+starting utilization and a 1.6:1 aspect this gives a core of 1629.12 x 1020.60 um and a die of
+1649.28 x 1043.28 um, which the floorplan keeps since then.
+
+Three RTL changes followed, each with a reason from a report, and none moved the outline (651,439
+um2 of cells after them, 54.1% of the frozen core):
+
+| Commit | Change | Reason |
+|---|---|---|
+| 8792493 | one register copy per half of each Chien-Forney inverse-table slice | fanout report of r04, one flop at 25 loads |
+| 8792493 | the frame store's byte lane registered once per bank | sign-off electrical of r04, bit-mask nets across both banks |
+| 84746b3 | the ring's exit flags in three kept copies | fanout report of a trial placement, two flops at 29 loads |
 
 ## What is closed and what is open
 
 Closed: the specification, interface, integration and design-review documents, the reference model
 and its self-checks, the full RTL of every unit, the self-checking testbench with its eleven runs,
-the constraints of both modes, and the flow from synthesis to GDS with scan stitching, the clock
-tree, routing, an ECO stage, the hand-off views and `make signoff`. In r04, sign-off passes
-equivalence, the RTL comparison, DRC, LVS, routing, antennas, slack in both modes at every corner,
-power and IR drop.
+the constraints of both modes, and the flow from synthesis to GDS with scan stitching, a balanced
+clock tree, routing, an ECO stage, the hand-off views and `make signoff`. In r07 every sign-off
+check and every own check passed.
 
-Open:
+Open, or weak:
 
-- Slew at eight SRAM bit-mask pins and one port wire over 300 fF. The ECO stage finds them, but it
-  runs without repair, because every repair tried on the routed database failed to reroute.
-- Clock skew of 0.687 ns with the SRAM clock pins, against 0.6 ns.
-- One flop at 25 loads, which needs one more register copy in the Chien-Forney unit.
-- `scan_out` is unknown after reset in the four-state check, because every chain ends on a flop
-  without reset.
-- The scan shift simulation fails on three chains. The cause is taken to be zero-delay races
-  between free and gated clock branches, and is not shown yet.
-- The record check: no run with `--record` yet.
+- The clock insertion delay is 2.698 ns against 2.7 ns. The tree is balanced by delaying early
+  branches, so the deepest gated branch sets it. Shortening that branch would give margin.
+- The Chien-Forney sum stage uses 89.1% of the period, against 90%.
+- One Chien-Forney write-select register drives exactly 24 loads.
+- Global-route repair runs with wide slew and capacitance margins, because the flow's estimate
+  gives long Metal5 wires about 0.64 of the extracted capacitance. The estimate itself is not
+  corrected.
 - One mutant survives in the ring cell (a hold register that is read only on head slots is loaded
   on every slot). No test can see it, because nothing reads that register on other slots.
+- There are no timing views of the scan shift mode (see the integration notes).
 
 ## Using the repository
 
@@ -82,7 +91,7 @@ in `$FLOW_HOME`, and the sign-off command `signoff`, which judges every check of
 | `make cases` | regenerates `tests/cases/` from `model/gen_cases.py` |
 | `make bench` | lock, design and bench checks of `signoff` |
 | `make place` | synthesis, floorplan, power grid and placement into `build/bluefish_rsd/` |
-| `make signoff` | the whole flow to GDS, the full sign-off run and the project's own checks |
+| `make signoff` | the whole flow to GDS, the full sign-off run and the project's own checks; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make views` | LEF, slow and fast Liberty, netlist, SPEF and SDC in `build/bluefish_rsd/views/` |
 | `make own-checks` | scan shift, four-state, clock, per-stage, fanout and utilization checks |
 
