@@ -184,7 +184,7 @@ Not yet delivered
 
 The following parts of the hand-off are still open:
 
-* The macro is not signed off yet. The views are written from the current final database and
-  change with it.
+* The views are written from the final database of the signed-off run (r07 in ``runs/``) and
+  change when the design does.
 * There are no timing views of the scan shift mode. Time shift flat, as described under Views.
 * The abstract has no antenna data, which the diode rule under Placement makes up for.

@@ -110,4 +110,4 @@ in `$FLOW_HOME`, and the sign-off command `signoff`, which judges every check of
 | `scripts/` | the floorplan check and the project's own checks |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, integration notes, design review |
-| `runs/` | the run table and a record of each run that decided something |
+| `runs/` | the run table, a record of each run that decided something, and `signoff.csv`, which `signoff run --record` writes |
