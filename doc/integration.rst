@@ -179,10 +179,10 @@ each side for the tester, as ``bluefish_rsd_shift.sdc`` states. During shift, ho
 the internal reset through ``rst_n``. In functional operation, tie ``scan_en`` and ``scan_mode``
 low, as the timing views assume. ``scan_out`` is then 0.
 
-Not yet delivered
------------------
+Limits of the hand-off
+----------------------
 
-The following parts of the hand-off are still open:
+Note these limits of the views:
 
 * The views are written from the final database of the signed-off run (r07 in ``runs/``) and
   change when the design does.
