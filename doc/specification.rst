@@ -374,8 +374,8 @@ hold margin.
 The tree builder builds each gated clock net on its own, starting at its gate, so a gate with a
 thousand registers ends about 0.45 ns after the free registers. The clock tree stage therefore
 balances the tree in two steps. Buffers in front of each early gate bring the mean arrival of its
-registers to that of the latest group, and buffers in front of each early leaf buffer bring every
-register to within 0.3 ns of the latest one. Together with the SRAM lead, this keeps the skew with
+registers to that of the latest group. Then the early registers of each leaf net move behind
+buffers of their own, which brings every register to within 0.25 ns of the latest one. Together with the SRAM lead, this keeps the skew with
 the SRAM clock pins under 0.6 ns.
 
 The output registers are placed at their pins on the east edge, because the deframer samples them
