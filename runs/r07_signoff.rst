@@ -64,8 +64,9 @@ Weak points
 
 The macro passes, but three figures sit at their limits and can flip on a small change:
 
-* The clock insertion delay is 2 ps under its limit. It is set by ring cell 7, whose gate
-  branch was brought up to the latest group's mean by six balancing buffers. Shortening the
-  deepest gated branches (the Chien-Forney unit, 1,028 registers on one gate) would give room.
+* The clock insertion delay is 2 ps under its limit. Its latest registers are syndrome
+  registers at 2.698 ns (in r06 they were ring cell 7's). Balancing only delays early branches,
+  so the latest branch after it sets the insertion delay. Shortening the deepest gated branches
+  (the Chien-Forney unit has 1,028 registers on one gate) would lower the target for all of them.
 * The Chien-Forney sum stage uses 89.1% of the period against 90%.
 * One write-select register drives exactly 24 loads, the limit.

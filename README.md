@@ -68,7 +68,8 @@ check and every own check passed.
 Open, or weak:
 
 - The clock insertion delay is 2.698 ns against 2.7 ns. The tree is balanced by delaying early
-  branches, so the deepest gated branch sets it. Shortening that branch would give margin.
+  branches, so the latest branch after balancing sets it. Shortening the deepest gated branches
+  would give margin.
 - The Chien-Forney sum stage uses 89.1% of the period, against 90%.
 - One Chien-Forney write-select register drives exactly 24 loads.
 - Global-route repair runs with wide slew and capacitance margins, because the flow's estimate
