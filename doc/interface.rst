@@ -99,13 +99,20 @@ first beat.
 Every configuration packet is answered by a two-beat packet with TDEST 1 and TUSER 1 on both beats,
 with TLAST on the second. The answer's contents are taken when the packet's first beat is accepted.
 
+Answer beat 1 carries the number of short packets dropped since the first beat of the previous
+configuration packet was accepted, or since reset if there was none. The count stops at 255. Taking
+it into an answer starts it again from 0, whether the value in the same beat is accepted or refused,
+so the answers of a pass add up to the short packets of the pass as long as no answer reads 255.
+A short packet counts in the answer of the first configuration packet whose first beat is accepted
+after the short packet's TLAST beat.
+
 ==============  =====  ===============================================================
 Beat            Bits   Field
 ==============  =====  ===============================================================
 answer beat 0   7      refused (the value was outside 1 to 4)
 answer beat 0   6:3    0
 answer beat 0   2:0    trial count in effect for the next frame (1 to 4)
-answer beat 1   7:0    short-packet count
+answer beat 1   7:0    short packets since the previous answer, 0 to 255
 ==============  =====  ===============================================================
 
 Answers leave in the order of their configuration packets, each as two beats in consecutive cycles.
@@ -134,7 +141,7 @@ cycles after the previous data      sets the spacing flag, which is reported in 
 beat, whether that one was kept     next frame result and then cleared.
 or discarded
 TLAST on a data beat before the     The short packet is dropped with no output, and the short-packet
-255th                               count goes up by one.
+255th                               count goes up by one unless it is already 255.
 255th data beat without TLAST       The frame closes at that beat and is decoded normally, with
                                     status bit 6 set. The next data beat starts a new frame.
 TLAST later than the 255th beat     The first 255 beats form a frame with status bit 6 set. The
@@ -160,6 +167,11 @@ trial count, a configuration and a  The frame takes the count in effect when its
 frame's first beat                  accepted.
 answer queue, a further packet      tready is low and the beat waits.
 when full
+short-packet count, a short         The order of acceptance decides, and no short packet is lost.
+packet's TLAST beat and a           A TLAST beat accepted in the cycle before the first beat counts
+configuration packet's first beat   in that packet's answer. A TLAST beat accepted in the cycle after
+accepted in neighbouring cycles     it counts in the next answer, and the count reads 1 after the
+                                    clear. Both beats can never be accepted in one cycle.
 output port, an answer and a frame  The frame result keeps its cycle, and the answer waits for idle
 result                              time.
 frame bank, an output read and an   The read goes first, and the write follows one cycle later from
@@ -220,8 +232,9 @@ State                  Range         After reset  Changed by                    
 trial count            1 to 4        4            first beat of a configuration      answer beat 0 bits
                                                   packet with a value of 1 to 4      2:0, trial of a
                                                                                      failed frame
-short-packet count     0 to 255      0            one up per short packet,           answer beat 1
-                                                  saturating, cleared only by reset
+short-packet count     0 to 255      0            one up per short packet up to      answer beat 1
+                                                  255, cleared by reset and when an
+                                                  answer takes it
 spacing flag           0 or 1        0            set by a discarded data beat,      status beat 0 bit 5
                                                   cleared when reported
 data beat count        0 to 254      0            one up per kept data beat, back    position of the next
