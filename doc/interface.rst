@@ -89,8 +89,8 @@ Configuration
 
 A configuration packet is one or more beats with TDEST 1, ending with a beat that carries TLAST.
 Its first beat carries the trial count as the whole byte. The values 1 to 4 are accepted, and any
-other value is refused and leaves the count unchanged. The macro ignores the further beats of the
-packet up to and including the one with TLAST. The trial count after reset is 4.
+other value is refused and leaves the trial count unchanged. The macro ignores the further beats
+of the packet up to and including the one with TLAST. The trial count after reset is 4.
 
 The new count applies from the next data frame whose first beat is accepted after the
 configuration packet's first beat. A frame already in progress keeps the count that it took at its
@@ -99,12 +99,12 @@ first beat.
 Every configuration packet is answered by a two-beat packet with TDEST 1 and TUSER 1 on both beats,
 with TLAST on the second. The answer's contents are taken when the packet's first beat is accepted.
 
-Answer beat 1 carries the number of short packets dropped since the first beat of the previous
-configuration packet was accepted, or since reset if there was none. The count stops at 255. Taking
-it into an answer starts it again from 0, whether the value in the same beat is accepted or refused,
-so the answers of a pass add up to the short packets of the pass as long as no answer reads 255.
-A short packet counts in the answer of the first configuration packet whose first beat is accepted
-after the short packet's TLAST beat.
+Answer beat 1 carries the number of short packets dropped since the later of two events: the
+acceptance of the previous configuration packet's first beat, and the last reset. The
+short-packet count stops at 255. Taking it into an answer starts it again from 0, whether the value in the same beat is
+accepted or refused. A short packet therefore counts in the answer of the first configuration
+packet whose first beat is accepted after the short packet's TLAST beat, unless a reset comes
+between them or the count already stands at 255.
 
 ==============  =====  ===============================================================
 Beat            Bits   Field
@@ -112,7 +112,7 @@ Beat            Bits   Field
 answer beat 0   7      refused (the value was outside 1 to 4)
 answer beat 0   6:3    0
 answer beat 0   2:0    trial count in effect for the next frame (1 to 4)
-answer beat 1   7:0    short packets since the previous answer, 0 to 255
+answer beat 1   7:0    short packets since the previous first beat or reset, 0 to 255
 ==============  =====  ===============================================================
 
 Answers leave in the order of their configuration packets, each as two beats in consecutive cycles.
@@ -149,7 +149,7 @@ TLAST later than the 255th beat     The first 255 beats form a frame with status
                                     254 beats ends a short packet.
 configuration beat inside a data    The beat is steered by TDEST. The frame continues unchanged and
 frame                               the new count applies from the next frame.
-configuration value outside 1 to 4  The count is unchanged and answer bit 7 is set.
+configuration value outside 1 to 4  The trial count is unchanged and answer bit 7 is set.
 ==================================  ================================================================
 
 Requests on one resource
@@ -167,11 +167,11 @@ trial count, a configuration and a  The frame takes the count in effect when its
 frame's first beat                  accepted.
 answer queue, a further packet      tready is low and the beat waits.
 when full
-short-packet count, a short         The order of acceptance decides, and no short packet is lost.
-packet's TLAST beat and a           A TLAST beat accepted in the cycle before the first beat counts
-configuration packet's first beat   in that packet's answer. A TLAST beat accepted in the cycle after
-accepted in neighbouring cycles     it counts in the next answer, and the count reads 1 after the
-                                    clear. Both beats can never be accepted in one cycle.
+short-packet count, a short         The order of acceptance decides which answer counts the short
+packet's TLAST beat and a           packet. A TLAST beat accepted in the cycle before the first beat
+configuration packet's first beat   counts in that packet's answer. A TLAST beat accepted in the
+accepted in neighbouring cycles     cycle after it counts in the next answer, which reads at least 1.
+                                    Both beats can never be accepted in one cycle.
 output port, an answer and a frame  The frame result keeps its cycle, and the answer waits for idle
 result                              time.
 frame bank, an output read and an   The read goes first, and the write follows one cycle later from

@@ -444,6 +444,45 @@ sign-off measured for the tree of release 1.0. Sign-off measured 6.72 mW for the
 run r14. Sign-off counts the internal power of the register clock pins as sequential power, so it
 is in neither figure.
 
+Short-packet count ECO
+----------------------
+
+Release 1.2 changes the short-packet count as the interface describes: an answer that takes the
+count clears it. The change is made as an ECO on the routed database of release 1.1, whose RTL,
+scripts and build stay as they were, so that ``make`` rebuilds release 1.1 first and then applies
+the ECO to a copy of its final database.
+
+In the RTL the count is ``short_count`` of ``rsd_input``, and the clear is one more branch of its
+register, taken on ``config_first``. A short packet and the first beat of a configuration packet
+never sit in the input's register stage in the same cycle, because each is one registered beat
+with TDEST 0 or 1, so the order of the two branches does not matter. No register is added.
+
+Synthesis named the eight count flops after ``answer_new``, the answer word, whose low byte the
+count is. The ECO script finds them by that net and the three flops of the registered beat by
+their own names, and adds nine cells:
+
+=============================  ==================  ============================================
+Cell                           Function            Connection
+=============================  ==================  ============================================
+``eco_short_count_decode``     ``sg13g2_nand3_1``  NOT config_first, from ``port_valid``,
+                                                   ``port_dest`` and ``port_config_first``
+``eco_short_count_clear_0``    ``sg13g2_and2_1``   between the count bit's old next state and
+to ``_7``                                          its D pin, with the NAND3 as second input
+=============================  ==================  ============================================
+
+The clear is placed in front of each D pin because the count shares its reset and increment
+gates with the frame count, the trial count and the data beat count, which must not change. The
+NAND3 is new, although synthesis has one of the same function, because a cell of the start
+database cannot be resized under the ECO rules and that one already drives the answer queue.
+
+Each new cell starts on its flop and is legalized into free sites with every other cell locked.
+The fillers are taken out for that step and the rows are filled again around the new cells, so
+only fillers give way. The wires of the 20 nets that the change touches are released and routed
+again incrementally. The clock tree, the registers, the scan chains, the pins and the outline
+stay as they were. The ECO changes every layer in its area, the cells' own layers included, so
+it is not a metal-only change, and the layout holds no spare cells for a metal-only change after
+tape-out.
+
 Sizes and margins
 -----------------
 

@@ -39,7 +39,7 @@ $(STAMP_DIR)/%.sum: FORCE
 FORCE:
 
 .PHONY: FORCE synth synth-units floorplan pdn place check-place check-place-func check-place-shift check-floorplan \
-  signoff-early ci-flow clean-flow cts route eco final gds signoff
+  signoff-early ci-flow clean-flow cts route eco final gds signoff-base
 
 # Synthesis
 STAMP_INPUTS_synth = flow/synth.tcl $(RTL_FILES) $(FUNC_SDC)
@@ -163,7 +163,7 @@ SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 SIGNOFF_ARGS ?=
 
 # The views come first, because sign-off compares the committed views with the rebuilt ones.
-signoff:
+signoff-base:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) synth-units gds
 	status=0; \
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k views || status=1; \
