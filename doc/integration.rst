@@ -223,6 +223,31 @@ Note these limits of the views:
 * No timing view has arcs for ``scan_en`` or ``scan_mode``, so the change between shift and
   capture can only be timed flat.
 
+Changes since release 1.1
+-------------------------
+
+Release 1.2 changes what answer beat 1 reports. Release 1.1 (commit d3a8ff2) counted the short
+packets from reset and held the count at 255, so after 255 short packets in a pass every answer
+read 255 until the macro was reset. Release 1.2 clears the count whenever an answer takes it,
+whether the configuration value is accepted or refused, so each answer reports the short packets
+since the previous configuration packet or reset. To count the short packets of a pass, add up
+the answers. Bluefish-RSD interface, section Configuration, gives the rule.
+
+The change is an ECO on release 1.1's routed layout, which adds nine cells in the input unit and
+changes nothing else of the function. For an integrator the changes are these:
+
+* The abstract is release 1.1's, byte for byte, so the chip keeps its LEF.
+* The timing views are new files, ``bluefish_rsd_eco1_func_slow.lib`` and its three siblings in
+  ``views/``. The router moved one clock region net beside the change, which moves the clock
+  arrival at the input port registers, so the setup and hold values of ``rst_n``, ``s_axis_tdest``
+  and ``s_axis_tvalid`` differ from release 1.1's by up to 10 ps. That is past the tolerance of
+  1% or 0.5 ps that sign-off allows between views, so load the new files.
+* The GDS and the netlist are new: ``build/bluefish_rsd_eco1/7_final.gds`` and
+  ``build/bluefish_rsd_eco1/views/bluefish_rsd.v`` after ``make signoff``.
+* Latency, throughput, constraints, pins and power are those of release 1.1.
+* The ECO changes every layer in its area, so it is not a metal-only change, and the layout holds
+  no spare cells for a later metal-only change.
+
 Changes since release 1.0
 -------------------------
 

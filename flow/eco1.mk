@@ -44,8 +44,8 @@ eco1-synth: eco1-src
 	$(ECO1_MAKE) synth
 
 # Gate change, placement and routing on the copy of the start database, then extraction
-STAMP_INPUTS_eco1_route = flow/eco_short_count.tcl flow/eco_names.tcl flow/extract.tcl flow/libraries.tcl \
-  $(ECO1_START)
+STAMP_INPUTS_eco1_route = flow/eco_short_count.tcl flow/eco_same_wires.py flow/eco_names.tcl flow/extract.tcl \
+  flow/libraries.tcl $(ECO1_START)
 STAMP_SETTINGS_eco1_route = ECO1_THREADS=$(ECO1_THREADS)
 
 $(STAMP_DIR)/eco1_route.sum: $(ECO1_START)

@@ -42,23 +42,32 @@ max = 13
 figure = "power_mw"
 max = 39
 
-# The chip keeps release 1.1's abstract and timing views
+# The abstract is release 1.1's
 [[rebuilt]]
 committed = "views/bluefish_rsd.lef"
 built = "build/bluefish_rsd_eco1/views/bluefish_rsd.lef"
 
+# Timing views of their own
+# The router moved one clock region net beside the change, which moves the clock arrival of the
+# input port registers by up to 10 ps, past the tolerance against release 1.1's views.
 [[rebuilt]]
-committed = "views/bluefish_rsd_func_slow.lib"
+committed = "views/bluefish_rsd_eco1_func_slow.lib"
 built = "build/bluefish_rsd_eco1/views/bluefish_rsd_func_slow.lib"
 
 [[rebuilt]]
-committed = "views/bluefish_rsd_func_fast.lib"
+committed = "views/bluefish_rsd_eco1_func_fast.lib"
 built = "build/bluefish_rsd_eco1/views/bluefish_rsd_func_fast.lib"
 
 [[rebuilt]]
-committed = "views/bluefish_rsd_shift_slow.lib"
+committed = "views/bluefish_rsd_eco1_shift_slow.lib"
 built = "build/bluefish_rsd_eco1/views/bluefish_rsd_shift_slow.lib"
 
 [[rebuilt]]
-committed = "views/bluefish_rsd_shift_fast.lib"
+committed = "views/bluefish_rsd_eco1_shift_fast.lib"
 built = "build/bluefish_rsd_eco1/views/bluefish_rsd_shift_fast.lib"
+
+# The new case fails on release 1.1's input unit
+[[fault]]
+name = "count_not_cleared"
+build = "cp rtl/rsd_input.sv build/bluefish_rsd_eco1/src/rtl/rsd_input.sv"
+fails = "bench:run/test=short_count"
