@@ -481,8 +481,8 @@ only fillers give way. The wires of the 20 nets that the change touches are rele
 again incrementally. In a new session the router would route all 193 clock nets of the
 double-spacing rule again, so the rule is taken off them while it runs, and their wires of the
 start database are put back wherever the router kept their geometry. In run r16 the router moved
-one of them, ``clock_region_1_net``, and three signal nets beside the change, so sign-off counts
-23 nets rerouted, the 9 new ones included. The clock tree cells, the registers, the scan chains,
+one of them, ``clock_region_1_net``, and three signal nets beside the change, and sign-off counts
+24 nets rerouted, the 9 new ones included. The clock tree cells, the registers, the scan chains,
 the pins and the outline stay as they were. The ECO changes every layer in its area, the cells' own layers included, so
 it is not a metal-only change, and the layout holds no spare cells for a metal-only change after
 tape-out.

@@ -39,6 +39,8 @@ r14    d30ad39   sign-off        +0.541    0        +0.072 (fast)    0         0
                                                                                           248,412 macros
 r15    d3a8ff2   sign-off and    +0.541    0        +0.072 (fast)    0         0      695,697 cells,
                  release                                                                  248,412 macros
+r16    9596f53   ECO sign-off    +0.541    0        +0.072 (fast)    0         0      695,779 cells,
+                 on r15, open                                                             248,412 macros
 =====  ========  ==============  ========  =======  ===============  ========  =====  ================
 
 Records
@@ -70,3 +72,5 @@ Records
 * ``r14_record.rst``: the record run of release 1.1 from a clean clone.
 * ``r15_release.rst``: the release run of commit d3a8ff2, equal to r14, with the record, the
   rebuilt views and the release bars passing.
+* ``r16_short_count_eco.rst``: the short-packet count ECO on release 1.1's routed database,
+  nine cells and 24 nets rerouted, every check passing but two undecided equivalence points.

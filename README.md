@@ -9,10 +9,46 @@ modified-Euclidean cells. The macro holds five single-port SRAMs.
 
 ![Routed macro, run r14](runs/routed.png)
 
-The macro is **signed off** as release 1.1, commit d3a8ff2: run r15 rebuilt a clean checkout of
+Release 1.2, the short-packet count ECO, is **not signed off**: its sign-off configuration gives
+`SIGNOFF OPEN` on one check (equivalence, two undecided points, listed as a tool row in
+`tb/pending`), and its release run has not been completed. The macro is **signed off** as release
+1.1, commit d3a8ff2: run r15 rebuilt a clean checkout of
 that commit with `make signoff` and got `SIGNOFF PASS` under the current limits, with every own
 check of the project passing, and `signoff run signoff/bluefish_rsd.toml --release` on the same
-build gave `SIGNOFF PASS` as well. The list of open items, `tb/pending`, is empty.
+build gave `SIGNOFF PASS` as well. The list of open items, `tb/pending`, holds the one row of release 1.2.
+
+## Release 1.2
+
+Release 1.2 clears the short-packet count of answer beat 1 whenever an answer takes it, where
+release 1.1 counted from reset and stopped at 255. The interface document gives the rule and the
+integration notes say what changed. The change is an ECO on release 1.1's routed database: the
+RTL, scripts and build of release 1.1 stay as they are, `make signoff` rebuilds release 1.1 and
+signs it off, then `flow/eco_short_count.tcl` adds nine cells (one NAND3 and eight AND2 in front
+of the count's D pins) to a copy of its final database, and `signoff/bluefish_rsd_eco1.toml` signs
+the ECO off. The patches of the RTL, the model, the case generator and the bench are in `eco/`,
+and make applies them to a copy under `build/bluefish_rsd_eco1/src/`. The ECO changes every layer
+in its area, cells included, so it is not a metal-only change, and the layout holds no spare
+cells for a metal-only change after tape-out.
+
+Run r16 (record run of the ECO configuration at commit 9596f53, on the working build) gave
+`SIGNOFF OPEN`: 31 checks pass, among them `frozen` (ports, pins, pin order, outline, clock tree
+and placement kept; 9 cells added, 0 moved, 24 nets rerouted), the new bench run `short_count`,
+the fault that puts release 1.1's input unit back (caught by `short_count`), DRC and LVS, and
+every own check on the ECO's layout passed. `equiv` left `u_chien_forney.sum_numerator[1][4]` and
+`[2][2]`, outside the change, undecided at its fixed ABC conflict limit. The LEF is release 1.1's,
+and the Liberty files differ by up to 10 ps at the input port registers, so they are committed as
+`views/bluefish_rsd_eco1_*.lib`. The clean release run of commit 9596f53 (r17) was started and
+not finished in this session. Release 1.1 stays commit d3a8ff2 and is still rebuilt by the same
+`make signoff`.
+
+| Target of 1.2 | Limit | Result (r16) |
+|---|---|---|
+| Cells added (`cells_added`) | at most 30 | 9 |
+| Cells moved (`cells_moved`) | 0 | 0 |
+| Nets rerouted (`nets_rerouted`) | at most 100 | 24 |
+| Clock power and power, sustained workload | 13 mW and 39 mW | 6.72 mW and 31.47 mW |
+| New cases fail on release 1.1's RTL | every new scenario that the change affects | 6 of the 7 scenarios of `short_count` fail there; the reset scenario passes on both, as it must |
+| Equivalence with the resynthesized patched RTL | proved, no undecided point | 5,063 of 5,065 registers proved, 2 undecided (tool row) |
 
 ## Release 1.1
 
@@ -65,7 +101,7 @@ commit d30ad39), whose final database r15 rebuilt byte for byte. Records of each
 | Sustained input rate (`bench_throughput_mbps`) | at least 384 Mb/s | 384.25 Mb/s | r15 |
 | Latency, last symbol in to first data symbol out | at most 720 cycles, constant | 704 on every frame | r15 |
 | Coverage of lines and branches | 90% | 100% and 99.5% | r15 |
-| Mutants caught | 85% of all, 70% in control | 30 of 30, 19 of 20 in control | r15 |
+| Mutants caught | 85% of all, 70% in control | all: 100 %, 30 of 30 caught; control: 95 %, 19 of 20 caught, 2 set aside | r15 |
 | Cells, buffers and ties aside (locked ceiling) | 90,000 (60,000 planned) | 33,006 (38,585 synthesized, with about 5,100 tie cells) | r15 |
 | Die area (locked goal) | 1,715,000 to 1,726,000 um2 | 1,720,661 um2 (1649.28 x 1043.28 um) | r15 |
 | Setup at 6.94 ns, 0.21 ns uncertainty, 5% derate | slack at least 0 | +0.541 ns slow corner, routed | r15 |
@@ -122,6 +158,10 @@ signoff`. In r14 and r15 every sign-off check and every own check passed.
 
 Open, or weak:
 
+- Release 1.2's `equiv` leaves two registers of the Chien-Forney sum undecided (tool row in
+  `tb/pending`). No own check stands in yet: a trial with Yosys's `equiv_simple` also passed
+  release 1.1's unpatched count and was dropped. Release 1.2's release run is not done.
+
 - The clock slew is 145.3 ps at the typical corner against 150 ps, at
   `u_erasure.g_rotate[0].rotate_reg/CLK`. The clock tree stage limits the slew at the loads of a
   sized cell to 0.22 ns at the slow corner on placement parasitics, which was taken to give about
@@ -152,10 +192,12 @@ in `$FLOW_HOME`, and the sign-off command `signoff`, which judges every check of
 | `make cases` | regenerates `tests/cases/` from `model/gen_cases.py` |
 | `make bench` | lock, design and bench checks of `signoff` |
 | `make place` | synthesis, floorplan, power grid and placement into `build/bluefish_rsd/` |
-| `make signoff` | the whole flow to GDS, the full sign-off run and the project's own checks; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | the whole flow to GDS, the full sign-off run and the project's own checks, then the ECO of release 1.2 with its sign-off run and own checks; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make views` | LEF with antenna areas, Liberty of both modes at the slow and fast corner, netlist, SPEF, SDC and the stage and fanout reports in `build/bluefish_rsd/views/` |
 | `make rc-correlation` | fits the per-layer parasitics to a sign-off extraction and writes `flow/layer_rc.tcl` and `runs/rc_correlation.txt` |
 | `make own-checks` | scan shift, four-state, clock, per-stage, fanout and utilization checks |
+| `make eco1-build` | release 1.2: the patched copy, its synthesis, the ECO on a copy of release 1.1's final database, GDS and views in `build/bluefish_rsd_eco1/` |
+| `make eco1-bench` | lock, design and bench checks of the ECO configuration, as CI runs them |
 | `make clock-power` | the clock power of the sign-off run by tree level and cell size, from sign-off's power report |
 | `make clock-power-estimate` | the same breakdown of a tree before routing, under the activity of a sign-off run (`ESTIMATE_ODB`, `ESTIMATE_ACTIVITY`) |
 
