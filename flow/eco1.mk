@@ -21,7 +21,7 @@ ECO1_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) ECO1_CHILD=1 BUILD_DIR=$(EC
   VIEW_DIR=$(ECO1_DIR)/views VIEW_LEF_WORK=$(ECO1_DIR)/view_lef SIGNOFF_OUT=$(ECO1_OUT)
 
 .PHONY: eco1-src eco1-synth eco1-route eco1-report eco1-final eco1-views eco1-build eco1-model eco1-bench eco1-signoff-run \
-  eco1-own-checks eco1-signoff
+  eco1-own-checks eco1-signoff eco1-check-points
 
 # Patched copy of the sources, with its cases
 STAMP_INPUTS_eco1_src = flow/eco1.mk $(ECO1_PATCHES) $(RTL_FILES) $(wildcard model/*.py) tb/$(DESIGN)_tb.sv
@@ -124,12 +124,29 @@ eco1-own-checks:
 	  XPROP_NETLISTS="$(ECO1_DIR)/1_synth.v $(ECO1_DIR)/7_final.v" TIMING_ODB=$(ECO1_DIR)/7_final.odb \
 	  TIMING_SPEF=$(ECO1_DIR)/views/$(DESIGN)_slow.spef PLACED_ODB=$(ECO1_DIR)/7_final.odb
 
+# Stand-in for sign-off's equivalence points that its solver leaves undecided (listed in tb/pending),
+# with the count registers that the ECO changes. The self-tests: a broken gate in each cone must be
+# found, and release 1.1's layout must differ from the patched synthesis at every count register.
+ECO1_POINTS = u_chien_forney.sum_numerator[1][4]_reg u_chien_forney.sum_numerator[2][2]_reg
+ECO1_COUNT_REGISTERS = $(foreach bit,0 1 2 3 4 5 6 7,u_input.answer_new[$(bit)]_reg)
+ECO1_CHECK_POINTS = $(CHECK_LIMIT) $(PYTHON) scripts/check_points.py --reference $(ECO1_DIR)/1_synth.v
+
+eco1-check-points: $(ECO1_DIR)/1_synth.v $(ECO1_DIR)/7_final.v $(BUILD_DIR)/6_final.v
+	@mkdir -p $(ECO1_DIR)/reports
+	$(ECO1_CHECK_POINTS) --layout $(ECO1_DIR)/7_final.v $(foreach r,$(ECO1_POINTS) $(ECO1_COUNT_REGISTERS),--register '$(r)') \
+	  --report $(ECO1_DIR)/reports/check_points.txt --work $(ECO1_DIR)/check_points
+	$(ECO1_CHECK_POINTS) --layout $(ECO1_DIR)/7_final.v $(foreach r,$(ECO1_POINTS) $(ECO1_COUNT_REGISTERS),--register '$(r)') \
+	  --self-test --report $(ECO1_DIR)/reports/check_points_self_test.txt --work $(ECO1_DIR)/check_points_self_test
+	$(ECO1_CHECK_POINTS) --layout $(BUILD_DIR)/6_final.v $(foreach r,$(ECO1_COUNT_REGISTERS),--register '$(r)') \
+	  --expect differs --report $(ECO1_DIR)/reports/check_points_release_1_1.txt --work $(ECO1_DIR)/check_points_release_1_1
+
 # Sign-off of the ECO, after its build
 eco1-signoff:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco1-build
 	status=0; \
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco1-signoff-run || status=1; \
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k eco1-own-checks || status=1; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco1-check-points || status=1; \
 	exit $$status
 
 endif
