@@ -4,8 +4,10 @@ Design review
 The plan was reviewed before the RTL was written, independently of its writing, and the review
 reported only faults that it could show with a concrete case. A second review of the plan gave the
 next four rows. A third review, of the changed clock structure and stage figure, gave the next
-seven rows, and a fourth, of the scripted clock tree of release 1.1, gave the last five. Every
-case was fixed in the specification or answered in the table. Bench runs are named by their
+seven rows, and a fourth, of the scripted clock tree of release 1.1, gave the next five. A fifth
+review, of the interface text of the short-packet count change of release 1.2, gave the last four;
+it found faults in the wording only, and the table gives each with the wording that replaced it.
+Every case was fixed in the specification or answered in the table. Bench runs are named by their
 ``+test`` name, and flow runs by their row in the table of runs.
 
 .. list-table::
@@ -162,3 +164,26 @@ case was fixed in the specification or answered in the table. Bench runs are nam
      - The specification states both parts for both trees, and that register clock pins count as
        sequential power in sign-off.
      - sign-off power of r14
+   * - "Short packets since the previous answer" leaves out reset: after a reset with no answer
+       since, the count starts from the reset, not from the last answer before it.
+     - minor
+     - Answer beat 1 counts from the later of the previous configuration packet's first beat and
+       the last reset, in the text and in the answer table.
+     - ``short_count`` (reset in mid-traffic, then a configuration packet in the first cycle after
+       reset, which reads 0)
+   * - "No short packet is lost" in the table of requests on one resource is false at 255, where
+       the count stops, and across a reset.
+     - minor
+     - The row says only which answer counts the short packet. The answer text names both
+       exceptions: a reset between the two beats, and a count already at 255.
+     - ``short_count`` (300 short packets, then an answer that reads 255)
+   * - A TLAST beat accepted in the cycle after the first beat was said to make the next answer
+       read 1, which holds only when no further short packet comes before it.
+     - minor
+     - The next answer reads at least 1.
+     - ``short_count`` (short packets in the cycles before and after a first beat)
+   * - "The count is unchanged" for a refused value could be read as the short-packet count, which
+       the same beat clears.
+     - minor
+     - The configuration text and the table of error cases say "the trial count".
+     - ``short_count`` (a refused value, whose answer still clears the short-packet count)

@@ -74,3 +74,6 @@ Records
   rebuilt views and the release bars passing.
 * ``r16_short_count_eco.rst``: the short-packet count ECO on release 1.1's routed database,
   nine cells and 24 nets rerouted, every check passing but two undecided equivalence points.
+* ``r17_record_1_2.rst``: the record run of both configurations from a clean clone of commit
+  6a9101f: release 1.1 ``SIGNOFF PASS``, the ECO ``SIGNOFF OPEN`` on the two undecided points,
+  which the new own check proves.
