@@ -77,3 +77,6 @@ Records
 * ``r17_record_1_2.rst``: the record run of both configurations from a clean clone of commit
   6a9101f: release 1.1 ``SIGNOFF PASS``, the ECO ``SIGNOFF OPEN`` on the two undecided points,
   which the new own check proves.
+* ``r18_release_1_2.rst``: the release run of commit 632e57d: release 1.1 ``SIGNOFF PASS`` with and
+  without ``--release``; the ECO ``SIGNOFF OPEN`` on the equivalence row, and ``SIGNOFF FAIL``
+  under ``--release``, where nothing may be open.

@@ -41,7 +41,7 @@ Own checks
 ----------
 
 Every own check passed at both: eight chains shift 5,065 flops, no unknown control output in
-2,171 cycles after reset, insertion delay 1.697 ns and skew 0.358 ns, worst stage 85.0% (the
+2,171 cycles after reset, insertion delay 1.697 ns (1.698 ns on the ECO) and skew 0.358 ns, worst stage 85.0% (the
 Chien-Forney sum), 24 loads at most, utilization 55.4%. The new stand-in for the two undecided
 points, ``make eco1-check-points`` (``scripts/check_points.py``), proved
 ``sum_numerator[1][4]`` (184 and 260 cells, 144 cut points, 1.6 s) and ``[2][2]`` (208 and 279

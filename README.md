@@ -10,12 +10,16 @@ modified-Euclidean cells. The macro holds five single-port SRAMs.
 ![Routed macro, run r14](runs/routed.png)
 
 Release 1.2, the short-packet count ECO, is **not signed off**: its sign-off configuration gives
-`SIGNOFF OPEN` on one check (equivalence, two undecided points, listed as a tool row in
-`tb/pending`), and its release run has not been completed. The macro is **signed off** as release
+`SIGNOFF OPEN` on one check, equivalence, which leaves two registers undecided at its solver's
+fixed conflict limit. That check is a tool row in `tb/pending`, and the project's own stand-in,
+`make eco1-check-points`, proves both registers. Release 1.2 is commit 632e57d: its release run
+r18 (clean clone, `make signoff`) gave `SIGNOFF OPEN` for the ECO, and `SIGNOFF FAIL` under
+`--release`, where nothing may be open, on that row alone. The macro is **signed off** as release
 1.1, commit d3a8ff2: run r15 rebuilt a clean checkout of
 that commit with `make signoff` and got `SIGNOFF PASS` under the current limits, with every own
 check of the project passing, and `signoff run signoff/bluefish_rsd.toml --release` on the same
-build gave `SIGNOFF PASS` as well. The list of open items, `tb/pending`, holds the one row of release 1.2.
+build gave `SIGNOFF PASS` as well. Run r17 rebuilt it from commit 6a9101f, byte for byte the same final database. The
+list of open items, `tb/pending`, holds the one row of release 1.2.
 
 ## Release 1.2
 
@@ -30,25 +34,41 @@ and make applies them to a copy under `build/bluefish_rsd_eco1/src/`. The ECO ch
 in its area, cells included, so it is not a metal-only change, and the layout holds no spare
 cells for a metal-only change after tape-out.
 
-Run r16 (record run of the ECO configuration at commit 9596f53, on the working build) gave
-`SIGNOFF OPEN`: 31 checks pass, among them `frozen` (ports, pins, pin order, outline, clock tree
-and placement kept; 9 cells added, 0 moved, 24 nets rerouted), the new bench run `short_count`,
-the fault that puts release 1.1's input unit back (caught by `short_count`), DRC and LVS, and
-every own check on the ECO's layout passed. `equiv` left `u_chien_forney.sum_numerator[1][4]` and
-`[2][2]`, outside the change, undecided at its fixed ABC conflict limit. The LEF is release 1.1's,
-and the Liberty files differ by up to 10 ps at the input port registers, so they are committed as
-`views/bluefish_rsd_eco1_*.lib`. The clean release run of commit 9596f53 (r17) was started and
-not finished in this session. Release 1.1 stays commit d3a8ff2 and is still rebuilt by the same
-`make signoff`.
+Run r17 (clean clone of commit 6a9101f, `make signoff SIGNOFF_ARGS=--record`) gave `SIGNOFF PASS`
+for release 1.1 and `SIGNOFF OPEN` for the ECO: 31 checks pass, among them `frozen` (ports, pins,
+pin order, outline, clock tree and placement kept; 9 cells added, 0 moved, 24 nets rerouted), the
+goals, the new bench run `short_count`, the fault that puts release 1.1's input unit back (caught
+by `short_count`), DRC and LVS, and every own check on the ECO's layout passed. `equiv` left
+`u_chien_forney.sum_numerator[1][4]` and `[2][2]`, outside the change, undecided: its ABC stops at
+a fixed 50,000 conflicts, and `patience` does not raise that limit. The patch shifts Yosys's
+internal numbering, so ABC maps these unchanged XOR cones differently from release 1.1's
+synthesis; a resynthesis from release 1.1's relative source paths gave the same netlist. The own
+check `scripts/check_points.py` cuts both netlists at name-matched registers, holds scan off and
+proves each register's next state with Yosys's SAT solver, which has no conflict limit: it proves
+both points and the eight count registers in seconds, finds one inverted gate in each cone, and
+finds release 1.1's layout different from the patched synthesis at every count register. The
+`rtl` check, layout against the patched RTL, passes. The LEF is release 1.1's, and the Liberty
+files differ by up to 10 ps at the input port registers, so they are committed as
+`views/bluefish_rsd_eco1_*.lib`.
 
-| Target of 1.2 | Limit | Result (r16) |
+Release 1.2 is commit 632e57d, which adds r17's record and changes no input of the flow. Run r18
+rebuilt a clean clone of it with `make signoff`: release 1.1 gave `SIGNOFF PASS` with 31 checks,
+the ECO `SIGNOFF OPEN` with 32 checks passing (the record check against r17's `runs/signoff.csv`
+among them) and `equiv` open, and every own check of both passed. Both final databases are byte
+for byte r17's. `signoff run --release` on the same build gave `SIGNOFF PASS` for release 1.1 and
+`SIGNOFF FAIL` for the ECO, on `equiv` alone. Release 1.1 stays commit d3a8ff2 and is
+still rebuilt by the same `make signoff`.
+
+| Target of 1.2 | Limit | Result (r18, equal to r17) |
 |---|---|---|
 | Cells added (`cells_added`) | at most 30 | 9 |
 | Cells moved (`cells_moved`) | 0 | 0 |
 | Nets rerouted (`nets_rerouted`) | at most 100 | 24 |
 | Clock power and power, sustained workload | 13 mW and 39 mW | 6.72 mW and 31.47 mW |
-| New cases fail on release 1.1's RTL | every new scenario that the change affects | 6 of the 7 scenarios of `short_count` fail there; the reset scenario passes on both, as it must |
-| Equivalence with the resynthesized patched RTL | proved, no undecided point | 5,063 of 5,065 registers proved, 2 undecided (tool row) |
+| New cases fail on release 1.1's RTL | every new scenario that the change affects | 6 of the 7 scenarios of `short_count` fail there; the reset scenario passes on both, as it must (bench runs of record r16) |
+| Equivalence with the resynthesized patched RTL | proved, no undecided point | 5,063 of 5,065 registers proved by sign-off, 2 undecided (tool row); the own stand-in proves both |
+| Setup and hold slack | at least 0, every corner | +0.541 ns slow, +0.072 ns fast, as release 1.1 |
+| Clock insertion, skew and slew | within 2% of release 1.1 | 1.698 ns, 0.358 ns and 145.3 ps, against 1.697 ns, 0.358 ns and 145.3 ps |
 
 ## Release 1.1
 
@@ -159,8 +179,16 @@ signoff`. In r14 and r15 every sign-off check and every own check passed.
 Open, or weak:
 
 - Release 1.2's `equiv` leaves two registers of the Chien-Forney sum undecided (tool row in
-  `tb/pending`). No own check stands in yet: a trial with Yosys's `equiv_simple` also passed
-  release 1.1's unpatched count and was dropped. Release 1.2's release run is not done.
+  `tb/pending`), so the ECO configuration cannot give `SIGNOFF PASS` or pass `--release`. Neither
+  `patience` 12 nor a resynthesis from release 1.1's relative source paths changed it, and a
+  rerun of the check on 2026-12-22 gave the same. The own stand-in `make eco1-check-points`
+  proves both. A first trial with Yosys's `equiv_simple` also passed release 1.1's unpatched count
+  and was dropped.
+- The ECO's new wires may pass a clock net with the double-spacing rule at single spacing: the
+  ECO stage takes the rule off while it routes, and sign-off holds such nets to the LEF's
+  spacing only. This was not checked.
+- The lock check does not hold `signoff/bluefish_rsd_eco1.toml` to include the locked limits, as
+  no locked file has its name; it does include them.
 
 - The clock slew is 145.3 ps at the typical corner against 150 ps, at
   `u_erasure.g_rotate[0].rotate_reg/CLK`. The clock tree stage limits the slew at the loads of a
@@ -198,6 +226,7 @@ in `$FLOW_HOME`, and the sign-off command `signoff`, which judges every check of
 | `make own-checks` | scan shift, four-state, clock, per-stage, fanout and utilization checks |
 | `make eco1-build` | release 1.2: the patched copy, its synthesis, the ECO on a copy of release 1.1's final database, GDS and views in `build/bluefish_rsd_eco1/` |
 | `make eco1-bench` | lock, design and bench checks of the ECO configuration, as CI runs them |
+| `make eco1-check-points` | the own stand-in for sign-off's two undecided equivalence points, with its self-tests |
 | `make clock-power` | the clock power of the sign-off run by tree level and cell size, from sign-off's power report |
 | `make clock-power-estimate` | the same breakdown of a tree before routing, under the activity of a sign-off run (`ESTIMATE_ODB`, `ESTIMATE_ACTIVITY`) |
 
