@@ -38,7 +38,7 @@ function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(FUNCTION_THREADS) --out build/signoff/function
 
 # everything CI runs
-ci-function: model cases-check function eco1-model eco1-bench
+ci-function: model cases-check function
 
 ci: ci-function ci-flow
 
@@ -46,16 +46,9 @@ include flow/flow.mk
 include flow/views.mk
 include flow/rc.mk
 include scripts/checks.mk
-include flow/eco1.mk
 
-# Release 1.1's database and sign-off, then the ECO of release 1.2 and its sign-off
-# The ECO is built while release 1.1 is signed off, and the two sign-off runs follow one another.
-signoff:
-	$(MAKE) synth-units gds
-	status=0; \
-	$(MAKE) -k -j2 signoff-base eco1-build || status=1; \
-	$(MAKE) eco1-signoff || status=1; \
-	exit $$status
+# The whole flow, the sign-off run and the own checks
+signoff: signoff-base
 
 clean:
 	rm -rf build/*

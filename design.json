@@ -54,7 +54,8 @@
       "+test=gaps",
       "+test=reset",
       "+test=workload",
-      "+test=reset +scan_mode"
+      "+test=reset +scan_mode",
+      "+test=short_count"
     ]
   },
   "spec": "doc/specification.rst",

@@ -403,9 +403,9 @@ proc size_to_targets {cells masters depth targets tolerance} {
 }
 
 # Keep the clock slew at the loads of a sized cell below this at the slow corner
-# Sign-off limits the slew at the register clock pins to 150 ps at the typical corner,
-# where the slew is about half of the slow corner's.
-set sink_slew_limit 0.22
+# Sign-off limits the slew at the register clock pins to 150 ps at the typical corner. A
+# limit of 0.22 ns here gave 145.3 ps there after routing, too close, so the limit is 0.21 ns.
+set sink_slew_limit 0.21
 
 proc spread {values} {
   return [format "%.3f to %.3f ns" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]

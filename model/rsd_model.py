@@ -662,6 +662,9 @@ class PortModel:
         self.answers.append(packet)
         self.packets.append(packet)
 
+        # the answer takes the short count, accepted or refused
+        self.short_count = 0
+
     def answer_start(self, handshake):
         # estimate only, the order against frame results is free
         start = handshake + self.answer_delay
