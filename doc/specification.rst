@@ -444,48 +444,42 @@ sign-off measured for the tree of release 1.0. Sign-off measured 6.72 mW for the
 run r14. Sign-off counts the internal power of the register clock pins as sequential power, so it
 is in neither figure.
 
-Short-packet count ECO
-----------------------
+Synthesis
+---------
 
-Release 1.2 changes the short-packet count as the interface describes: an answer that takes the
-count clears it. The change is made as an ECO on the routed database of release 1.1, whose RTL,
-scripts and build stay as they were, so that ``make`` rebuilds release 1.1 first and then applies
-the ECO to a copy of its final database.
+Each unit instance of the top is synthesized in a Yosys run of its own, and a last run joins
+the mapped units to the top's glue logic and flattens them. A unit's run reads only the unit's
+own files and the parameter values that the top gives it, and it names every internal cell and
+net after the unit (``u_input._123_``). A change inside one unit therefore leaves the mapped
+cells, the connections and the net names of every other unit as they were, and an equivalence
+check after a later ECO compares unchanged units gate for gate. In one flat run, a change in
+``rsd_input`` shifted Yosys's internal numbering, ABC mapped unchanged XOR cones of the
+Chien-Forney unit differently, and the equivalence check of that ECO could not decide two of
+them.
 
-In the RTL the count is ``short_count`` of ``rsd_input``, and the clear is one more branch of its
-register, taken on ``config_first``. A short packet and the first beat of a configuration packet
-never sit in the input's register stage in the same cycle, because each is one registered beat
-with TDEST 0 or 1, so the order of the two branches does not matter. No register is added.
+The steps inside a unit's run are those of the flat run: the ``keep`` attribute carried to the
+flops, the coarse steps without memory widening, flop mapping, the ABC script against the slow
+corner, and one tie cell per constant pin. The join renames each flop after the net on its
+output, so that a flop that drives a unit port takes the top net's name as before
+(``m_axis_tvalid_reg``). Port buffers are added in the join only.
 
-Synthesis named the eight count flops after ``answer_new``, the answer word, whose low byte the
-count is. The ECO script finds them by that net and the three flops of the registered beat by
-their own names, and adds nine cells:
+Nothing is optimized across a unit boundary. A constant or a duplicate that one unit passes to
+another stays a register in the receiving unit, because removing it would make one unit's
+netlist depend on another's. Five such flops remain in ``rsd_output``: ``list_parity`` equals a
+bit of the frame number that ``rsd_sequencer`` also sends, and four bits of ``status_beat1``
+are constant. The table compares the two ways on the same RTL.
 
-=============================  ==================  ============================================
-Cell                           Function            Connection
-=============================  ==================  ============================================
-``eco_short_count_decode``     ``sg13g2_nand3_1``  NOT config_first, from ``port_valid``,
-                                                   ``port_dest`` and ``port_config_first``
-``eco_short_count_clear_0``    ``sg13g2_and2_1``   between the count bit's old next state and
-to ``_7``                                          its D pin, with the NAND3 as second input
-=============================  ==================  ============================================
+==============================  ==============  ================
+Figure                          One flat run    One run per unit
+==============================  ==============  ================
+cells                           38,522          38,392
+cells, buffers and ties aside   32,943          32,797
+flops                           5,065           5,070
+cell area                       577,355 um2     577,662 um2
+==============================  ==============  ================
 
-The clear is placed in front of each D pin because the count shares its reset and increment
-gates with the frame count, the trial count and the data beat count, which must not change. The
-NAND3 is new, although synthesis has one of the same function, because a cell of the start
-database cannot be resized under the ECO rules and that one already drives the answer queue.
-
-Each new cell starts on its flop and is legalized into free sites with every other cell locked.
-The fillers are taken out for that step and the rows are filled again around the new cells, so
-only fillers give way. The wires of the 20 nets that the change touches are released and routed
-again incrementally. In a new session the router would route all 193 clock nets of the
-double-spacing rule again, so the rule is taken off them while it runs, and their wires of the
-start database are put back wherever the router kept their geometry. In run r16 the router moved
-one of them, ``clock_region_1_net``, and three signal nets beside the change, and sign-off counts
-24 nets rerouted, the 9 new ones included. The clock tree cells, the registers, the scan chains,
-the pins and the outline stay as they were. The ECO changes every layer in its area, the cells' own layers included, so
-it is not a metal-only change, and the layout holds no spare cells for a metal-only change after
-tape-out.
+The runs per unit take 25 s against 44 s for the flat run, because the units are mapped in
+parallel, and a run after a change in one unit maps only that unit and joins again.
 
 Sizes and margins
 -----------------

@@ -28,13 +28,19 @@ proc scan_successors {net} {
   return $found
 }
 
-# Walk each chain from its input port
+# Count the design's scan flops, spares left out
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+  } else {
     incr scan_flops
   }
 }
+
+# Walk each chain from its input port
 set problems {}
 set lengths {}
 set visited 0
@@ -52,6 +58,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lassign [lindex $next 0] kind object
     if {$kind eq "port"} {
       set end [$object getName]
+      break
+    }
+    if {[string match spare_* [$object getName]]} {
+      lappend problems "chain $chain after $length flops: spare flop [$object getName] on the chain"
       break
     }
     incr length
@@ -95,4 +105,4 @@ if {[llength $problems] > 0} {
   }
   error "scan chain check: [llength $problems] problem(s)"
 }
-puts "PASS  $chain_count chains, lengths $lengths, $scan_flops scan flops, $first_stage"
+puts "PASS  $chain_count chains, lengths $lengths, $scan_flops scan flops ($spare_flops spare flops left out), $first_stage"

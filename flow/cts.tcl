@@ -15,6 +15,17 @@ set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
 set core [$block getCoreArea]
 
+# Free the spare flops while the tree takes their clock pins
+# The database cannot reconnect a pin of a dont_touch cell (ODB-0370), so the spare flops
+# stay free until the tree is built.
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 0
+    lappend spare_flops $inst
+  }
+}
+
 # Tree levels and their cells
 # Every register sees the same stages: trunk, region, branch, group head, group driver and
 # leaf. A group head is a clock gate copy or, for the ungated registers, a buffer. Its
@@ -241,8 +252,10 @@ foreach group [concat [split_cluster $free_registers $count] [list $synchronizer
 }
 close $copy_list
 
-# Give each SRAM clock pin a head, a driver and a leaf beside it
-# They stand a few rows from the pin, on the core side of the macro.
+# Give each SRAM clock pin a head, a driver, a delay stage and a leaf beside it
+# They stand a few rows from the pin, on the core side of the macro. Without the delay
+# stage the light loads brought the SRAM clock 0.26 ns ahead of the register mean even
+# with the smallest head, and the skew with the SRAM clock pins reached 0.394 ns.
 set core_middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
 set memory_heads {}
 foreach iterm $memory_pins {
@@ -251,7 +264,8 @@ foreach iterm $memory_pins {
   set name [[$iterm getInst] getName]
   set point [list [expr {$pin_x - 2 * $dbu}] [expr {$pin_y + $offset}]]
   set leaf [add_driver $memory_buffer "clock_leaf_$name" [list $iterm] $tree_root $point]
-  set driver [add_driver $memory_buffer "clock_drive_$name" [list [$leaf findITerm A]] $tree_root $point]
+  set delay [add_driver sg13g2_buf_1 "clock_delay_$name" [list [$leaf findITerm A]] $tree_root $point]
+  set driver [add_driver $memory_buffer "clock_drive_$name" [list [$delay findITerm A]] $tree_root $point]
   lappend memory_heads [add_driver $memory_head_buffer "clock_memory_$name" [list [$driver findITerm A]] $tree_root $point]
 }
 
@@ -293,6 +307,20 @@ set tree_loads [llength [loads_of $tree_root]]
 if {$tree_loads != $regions} {
   error "cts: the trunk drives $tree_loads pins, expected $regions"
 }
+
+# Hold the spare flops again, each on a leaf
+set hung 0
+foreach inst $spare_flops {
+  set driver [net_driver [[$inst findITerm CLK] getNet]]
+  if {$driver ne "" && [string match clock_leaf_* [$driver getName]]} {
+    incr hung
+  }
+  $inst setDoNotTouch 1
+}
+if {$hung != [llength $spare_flops]} {
+  error "cts: $hung of [llength $spare_flops] spare flops on a leaf"
+}
+puts "Spare flops on leaves: $hung"
 detailed_placement
 set_propagated_clock [all_clocks]
 
@@ -439,15 +467,17 @@ set sizes [size_to_targets $leaves {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g
 puts [format "Leaves sized: %s, leaf means %s" $sizes [spread [lmap leaf $leaves {sink_mean $leaf 0}]]]
 
 # Size the SRAM heads to the lead of the specification
-set memory_lead 0.3
+# The skew with the SRAM clock pins runs from the earliest SRAM to the latest register, so
+# the lead is held at 0.22 ns, where the latest register is about 0.13 ns after the mean.
+set memory_lead 0.22
 set register_mean [mean [dict values [register_arrivals]]]
 foreach head $memory_heads {
   dict set targets $head [expr {$register_mean - $memory_lead}]
 }
-set sizes [size_to_targets $memory_heads {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} 2 $targets 0.03]
+set sizes [size_to_targets $memory_heads {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} 3 $targets 0.03]
 foreach head $memory_heads {
   puts [format "%s: %s, clock at %.3f ns, register mean %.3f ns" [$head getName] [[$head getMaster] getName] \
-    [sink_mean $head 2] $register_mean]
+    [sink_mean $head 3] $register_mean]
 }
 detailed_placement
 estimate_parasitics -placement

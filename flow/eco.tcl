@@ -19,6 +19,16 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g
 set_thread_count $threads
 set block [ord::get_db_block]
 
+# Note the spare cells, which must be held
+set spares {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  if {![$inst isDoNotTouch]} {
+    error "ECO: spare cell [$inst getName] is not dont_touch"
+  }
+  dict set spares [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
 proc drc_markers {file} {
   set count 0
   set report [open $file]
@@ -182,6 +192,15 @@ close $figures
 if {$repair && ($markers > 0 || $antennas_left > 0)} {
   error "ECO: $markers DRC markers and $antennas_left antenna nets left, see $reports/5_2_eco_drc.rpt"
 }
+
+# Check that the spare cells kept their places and sizes
+dict for {name place} $spares {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [list [[$inst getMaster] getName] [$inst getLocation]] ne $place} {
+    error "ECO: spare cell $name was moved, resized or removed"
+  }
+}
+puts "ECO: [dict size $spares] spare cells held"
 
 source flow/eco_names.tcl
 write_db $build/5_2_eco_repaired.odb

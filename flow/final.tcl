@@ -23,7 +23,7 @@ set areas {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set kind [expr {[$master isBlock] ? "macro" : [string match sg13g2_fill* [$master getName]] ? "fill" :
-    [string match sg13g2_antenna* [$master getName]] ? "antenna" : "cell"}]
+    [string match sg13g2_antenna* [$master getName]] ? "antenna" : [string match spare_* [$inst getName]] ? "spare" : "cell"}]
   dict incr counts $kind
   if {![dict exists $areas $kind]} {
     dict set areas $kind 0.0
@@ -35,8 +35,9 @@ set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 dict for {kind count} $counts {
   puts $area [format "%-8s %7d %12.0f um2" $kind $count [dict get $areas $kind]]
 }
-puts $area [format "utilization %.1f %% (cells, antenna diodes and macros over the core)" \
-  [expr {100 * ([dict get $areas cell] + [dict get $areas macro] + [dict get $areas antenna]) / $core_area}]]
+set used [tcl::mathop::+ {*}[dict values [dict remove $areas fill]]]
+puts $area [format "utilization %.1f %% (cells, spare cells, antenna diodes and macros over the core)" \
+  [expr {100 * $used / $core_area}]]
 close $area
 puts [exec cat $reports/6_final_area.txt]
 

@@ -42,19 +42,46 @@ FORCE:
   signoff-early ci-flow clean-flow cts route eco final gds signoff-base
 
 # Synthesis
-STAMP_INPUTS_synth = flow/synth.tcl $(RTL_FILES) $(FUNC_SDC)
+# Each unit instance of the top is mapped in a Yosys run of its own, from the unit's own
+# files, and a last run joins the units to the top's glue. The top's run lists the units
+# in units.mk, which a second make reads to run and stamp each unit.
+SYNTH_DIR = $(BUILD_DIR)/synth
+SYNTH_JOBS ?= 4
+STAMP_INPUTS_synth_top = flow/synth.tcl $(RTL_FILES) $(FUNC_SDC)
+STAMP_SETTINGS_synth_top = $(MACROS)
+
+$(SYNTH_DIR)/units.mk $(SYNTH_DIR)/$(DESIGN).v &: $(STAMP_DIR)/synth_top.sum
+	@mkdir -p $(LOG_DIR)
+	$(YOSYS) -q -l $(LOG_DIR)/1_synth_top.log -c flow/synth.tcl
+
+ifdef SYNTH_UNITS_MK
+include $(SYNTH_UNITS_MK)
+
+$(foreach unit,$(SYNTH_UNITS),$(eval STAMP_INPUTS_synth_$(unit) = flow/synth.tcl $(FUNC_SDC) $(SYNTH_FILES_$(unit))))
+$(foreach unit,$(SYNTH_UNITS),$(eval STAMP_SETTINGS_synth_$(unit) = $(MACROS) $(SYNTH_MODULE_$(unit)) $(SYNTH_PARAMETERS_$(unit))))
+
+.SECONDARY: $(SYNTH_UNITS:%=$(STAMP_DIR)/synth_%.sum)
+
+$(SYNTH_DIR)/u_%.v: $(STAMP_DIR)/synth_u_%.sum
+	@mkdir -p $(LOG_DIR)
+	SYNTH_UNIT=u_$* SYNTH_MODULE=$(SYNTH_MODULE_u_$*) SYNTH_PARAMETERS="$(SYNTH_PARAMETERS_u_$*)" \
+	  RTL_FILES="$(SYNTH_FILES_u_$*)" $(YOSYS) -q -l $(LOG_DIR)/1_synth_u_$*.log -c flow/synth.tcl
+
+STAMP_INPUTS_synth = flow/synth_join.tcl $(SYNTH_DIR)/$(DESIGN).v $(SYNTH_UNITS:%=$(SYNTH_DIR)/%.v)
 STAMP_SETTINGS_synth = $(MACROS)
 
-$(BUILD_DIR)/1_synth.v: $(STAMP_DIR)/synth.sum
-	@mkdir -p $(LOG_DIR)
-	$(YOSYS) -q -l $(LOG_DIR)/1_synth.log -c flow/synth.tcl
+$(STAMP_DIR)/synth.sum: $(SYNTH_DIR)/$(DESIGN).v $(SYNTH_UNITS:%=$(SYNTH_DIR)/%.v)
 
-$(REPORT_DIR)/synth_units.txt: $(STAMP_DIR)/synth.sum
-	@mkdir -p $(LOG_DIR)
-	SYNTH_HIERARCHY=1 BUILD_DIR=$(BUILD_DIR)/units $(YOSYS) -q -l $(LOG_DIR)/1_synth_units.log -c flow/synth.tcl
+$(BUILD_DIR)/1_synth.v: $(STAMP_DIR)/synth.sum
+	SYNTH_UNITS="$(SYNTH_UNITS)" $(YOSYS) -q -l $(LOG_DIR)/1_synth.log -c flow/synth_join.tcl
+else
+# Run the units four at a time unless make already runs jobs in parallel
+$(BUILD_DIR)/1_synth.v: $(SYNTH_DIR)/units.mk FORCE
+	+$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(if $(filter -j%,$(MAKEFLAGS)),,-j$(SYNTH_JOBS)) SYNTH_UNITS_MK=$< $@
+endif
 
 synth: $(BUILD_DIR)/1_synth.v
-synth-units: $(REPORT_DIR)/synth_units.txt
+synth-units: synth
 
 # Floorplan, macros and pins
 STAMP_INPUTS_floorplan = flow/floorplan.tcl flow/libraries.tcl $(FUNC_SDC) $(BUILD_DIR)/1_synth.v

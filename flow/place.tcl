@@ -34,6 +34,9 @@ foreach bterm [$block getBTerms] {
 }
 puts "Output registers held at their pins: [llength $port_registers]"
 
+# Place the spare cells
+source flow/spares.tcl
+
 # Place globally with the pins fixed by the floorplan
 set density 0.65
 global_placement -density $density -timing_driven -pad_left 1 -pad_right 1

@@ -5,13 +5,17 @@ set dbu [$block getDbUnitsPerMicron]
 set chain_count 8
 set columns_per_chain 8
 
-# Collect the scan flops at their global placement
+# Collect the scan flops at their global placement, spares left out
 set flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-    lassign [$inst getLocation] x y
-    lappend flops [list $inst $x $y]
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+    continue
   }
+  lassign [$inst getLocation] x y
+  lappend flops [list $inst $x $y]
 }
 set flop_count [llength $flops]
 if {$flop_count < $chain_count} {
@@ -133,4 +137,4 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   puts $report [format "%-6d %7d  %-40s %-40s" $chain [llength $members] [[lindex $members 0] getName] [[lindex $members end] getName]]
 }
 close $report
-puts "Stitched $flop_count scan flops into $chain_count chains"
+puts "Stitched $flop_count scan flops into $chain_count chains, $spare_flops spare flops left out"

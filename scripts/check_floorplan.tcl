@@ -3,6 +3,7 @@
 set build [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/bluefish_rsd"}]
 set reports [expr {[info exists ::env(REPORT_DIR)] ? $::env(REPORT_DIR) : "$build/reports"}]
 set database [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$build/3_place.odb"}]
+set check_report [expr {[info exists ::env(CHECK_REPORT)] ? $::env(CHECK_REPORT) : "$reports/3_floorplan_check.txt"}]
 set failures 0
 set results {}
 
@@ -63,6 +64,14 @@ set memories {
   u_frame_ram1 {edge south side middle orient MX facing north}
   u_corr_ram   {edge south side east   orient MX facing north}
 }
+set spare_groups 69
+set spare_group {
+  sg13g2_sdfrbpq_1 1 sg13g2_xnor2_1 1 sg13g2_xor2_1 1 sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_o21ai_1 1
+  sg13g2_mux2_1 1 sg13g2_inv_1 1 sg13g2_buf_1 1 sg13g2_tiehi 1 sg13g2_tielo 2
+}
+set spare_reach 105.0
+set spare_share 2.0
+set tie_loads 8
 set pin_rules {
   clk           {side west  layer Metal3}
   rst_n         {side west  layer Metal3}
@@ -142,12 +151,13 @@ if {![file readable $database]} {
   check "core outline" [near [expr {$core_width / $core_height}] $target_aspect 0.02] \
     [format "%.2f x %.2f um, %.3f:1, wide east to west" $core_width $core_height [expr {$core_width / $core_height}]]
 
-  # Utilization of the placed design
+  # Utilization of the placed design, filler and decap cells left out
   set cell_area 0.0
   set macro_area 0.0
   set cells 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[regexp {^sg13g2_(fill|decap)} [$master getName]]} continue
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + $area}]
@@ -352,8 +362,12 @@ if {![file readable $database]} {
   check "scan ports" [expr {$scan_inputs == $target_chains && $scan_outputs == $target_chains}] \
     "$scan_inputs scan inputs, $scan_outputs scan outputs on the south edge"
   set scan_flops 0
+  set spare_flops 0
   foreach inst [$block getInsts] {
-    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_flops
+    } else {
       incr scan_flops
     }
   }
@@ -381,10 +395,219 @@ if {![file readable $database]} {
         set net [[$driver findITerm A] getNet]
       }
     }
-    check "scan chains" [expr {$chains == $target_chains}] "$chains of $target_chains scan outputs driven by a scan flop through buffers and the output gate, $scan_flops scan flops"
+    check "scan chains" [expr {$chains == $target_chains}] "$chains of $target_chains scan outputs driven by a scan flop through buffers and the output gate, $scan_flops scan flops, $spare_flops spare flops left out"
   } else {
     result NOTE "scan chains" "not judged: the flow has no scan stage yet (flow/scan.tcl), $scan_flops scan flops"
   }
+
+  # Spare groups by name and content
+  set spares {}
+  set spare_area 0.0
+  set design_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^sg13g2_(fill|decap)} [$master getName]]} continue
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {![string match spare_* [$inst getName]]} {
+      set design_area [expr {$design_area + $area}]
+      continue
+    }
+    set spare_area [expr {$spare_area + $area}]
+    if {![regexp {^spare_(\d+)_} [$inst getName] -> group]} {
+      set group unnamed
+    }
+    dict lappend spares $group $inst
+  }
+  set mismatched {}
+  dict for {group insts} $spares {
+    set found {}
+    foreach inst $insts {
+      dict incr found [[$inst getMaster] getName]
+    }
+    set expected [dict create {*}$spare_group]
+    if {[lsort -stride 2 $found] ne [lsort -stride 2 $expected]} {
+      lappend mismatched "$group ([join [lmap {master count} [lsort -stride 2 $found] {string cat "$count $master"}] {, }])"
+    }
+  }
+  set group_count [dict size $spares]
+  check "spare groups" [expr {$group_count == $spare_groups && [llength $mismatched] == 0}] \
+    [expr {[llength $mismatched] ? "$group_count groups, [llength $mismatched] unlike the planned group: [join [lrange $mismatched 0 2] {; }]" :
+      "$group_count groups of $spare_groups planned, each [join [lmap {master count} $spare_group {string cat "$count $master"}] {, }]"}]
+
+  # Spare cells held in place and kept from repair
+  set loose {}
+  set row_height [[[lindex [$block getRows] 0] getBBox] dy]
+  dict for {group insts} $spares {
+    set bottom Inf
+    set top -Inf
+    foreach inst $insts {
+      if {[$inst getPlacementStatus] ni {FIRM LOCKED} || ![$inst isDoNotTouch]} {
+        lappend loose "[$inst getName] [$inst getPlacementStatus][expr {[$inst isDoNotTouch] ? {} : {, not dont_touch}}]"
+      }
+      set bottom [expr {min($bottom, [[$inst getBBox] yMin])}]
+      set top [expr {max($top, [[$inst getBBox] yMax])}]
+    }
+    if {$top - $bottom > 2 * $row_height} {
+      lappend loose "group $group spans [expr {($top - $bottom) / $row_height}] rows"
+    }
+  }
+  check "spare placement" [expr {[llength $loose] == 0}] \
+    [expr {[llength $loose] ? "[llength $loose] problem(s): [join [lrange $loose 0 2] {; }]" :
+      "every spare cell FIRM and dont_touch, each group within two rows"}]
+
+  # Spread of the groups over the rows
+  # Points every 10 um along each row, and its ends, are measured to the nearest group centre.
+  set centres {}
+  dict for {group insts} $spares {
+    set left Inf
+    set bottom Inf
+    set right -Inf
+    set top -Inf
+    foreach inst $insts {
+      set box [$inst getBBox]
+      set left [expr {min($left, [$box xMin])}]
+      set bottom [expr {min($bottom, [$box yMin])}]
+      set right [expr {max($right, [$box xMax])}]
+      set top [expr {max($top, [$box yMax])}]
+    }
+    lappend centres [expr {($left + $right) / 2.0 / $dbu}] [expr {($bottom + $top) / 2.0 / $dbu}]
+  }
+  set radius Inf
+  set farthest "no group"
+  if {[llength $centres] > 0} {
+    set radius 0.0
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      set offsets {}
+      foreach {centre_x centre_y} $centres {
+        lappend offsets $centre_x [expr {($centre_y - $y) * ($centre_y - $y)}]
+      }
+      set right [expr {double([$box xMax]) / $dbu}]
+      for {set x [expr {double([$box xMin]) / $dbu}]} {1} {set x [expr {min($x + 10.0, $right)}]} {
+        set nearest Inf
+        foreach {centre_x offset} $offsets {
+          set square [expr {($centre_x - $x) * ($centre_x - $x) + $offset}]
+          if {$square < $nearest} {
+            set nearest $square
+          }
+        }
+        if {$nearest > $radius * $radius} {
+          set radius [expr {sqrt($nearest)}]
+          set farthest [format "(%.1f, %.1f) um" $x $y]
+        }
+        if {$x >= $right} break
+      }
+    }
+  }
+  check "spare spread" [expr {$radius <= $spare_reach}] \
+    [format "covering radius %.1f um over the rows (limit %.0f um), farthest point %s" $radius $spare_reach $farthest]
+
+  # Spare area against the design's cells
+  set share [expr {$design_area > 0 ? 100 * $spare_area / $design_area : Inf}]
+  check "spare area" [expr {$share <= $spare_share}] \
+    [format "%.0f um2, %.2f%% of %.0f um2 of design cells (limit %.1f%%)" $spare_area $share $design_area $spare_share]
+
+  # Spare pins off the live nets
+  # An input must sit on a net that only a spare tie drives and only spare pins load, an
+  # output must be open. The flop clock is the one exception: it sits on the clock.
+  set live {}
+  set clocked 0
+  set ties_checked 0
+  dict for {group insts} $spares {
+    foreach inst $insts {
+      set tie [string match sg13g2_tie* [[$inst getMaster] getName]]
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+        set net [$iterm getNet]
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+          set on_clock [expr {$net ne "NULL" && ([$net getSigType] eq "CLOCK" || [$net getName] eq "clk")}]
+          foreach driver [expr {$net eq "NULL" ? {} : [$net getITerms]}] {
+            if {[$driver isOutputSignal] && [string match spare_* [[$driver getInst] getName]]} {
+              set on_clock 0
+            }
+          }
+          if {$on_clock} {
+            incr clocked
+          } else {
+            lappend live "$pin is not on the clock"
+          }
+          continue
+        }
+        if {[$iterm isOutputSignal] && !$tie} {
+          if {$net ne "NULL"} {
+            lappend live "$pin drives [$net getName]"
+          }
+          continue
+        }
+        if {$net eq "NULL"} {
+          lappend live "$pin is open"
+          continue
+        }
+        set drivers {}
+        set loads 0
+        foreach other [$net getITerms] {
+          set name "[[$other getInst] getName]/[[$other getMTerm] getName]"
+          if {[$other isOutputSignal]} {
+            lappend drivers $name
+            if {![string match spare_* $name] || ![string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+              lappend live "$pin: [$net getName] is driven by $name"
+            }
+          } elseif {![string match spare_* $name]} {
+            lappend live "$pin: [$net getName] also loads $name"
+          } else {
+            incr loads
+          }
+        }
+        if {[llength [$net getBTerms]] > 0} {
+          lappend live "$pin: [$net getName] reaches a port"
+        }
+        if {[llength $drivers] != 1} {
+          lappend live "$pin: [$net getName] has [llength $drivers] drivers"
+        }
+        if {$tie} {
+          incr ties_checked
+          if {$loads == 0 || $loads > $tie_loads} {
+            lappend live "$pin drives $loads spare pins (1 to $tie_loads)"
+          }
+          if {![$net isDoNotTouch]} {
+            lappend live "[$net getName] is not dont_touch"
+          }
+        }
+      }
+    }
+  }
+  set live [lsort -unique $live]
+  check "spare pins off live nets" [expr {[llength $live] == 0 && $group_count > 0}] \
+    [expr {[llength $live] ? "[llength $live] problem(s): [join [lrange $live 0 2] {; }]" :
+      "inputs on $ties_checked spare ties of at most $tie_loads loads, outputs open; exception: $clocked spare flop clocks on the clock"}]
+
+  # Spare flops off the scan chains
+  set chained {}
+  set spare_flop_count 0
+  dict for {group insts} $spares {
+    foreach inst $insts {
+      if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+      incr spare_flop_count
+      foreach pin {SCD SCE Q} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net eq "NULL"} continue
+        foreach other [$net getITerms] {
+          set name [[$other getInst] getName]
+          if {![string match spare_* $name]} {
+            lappend chained "[$inst getName]/$pin meets $name"
+          }
+        }
+        if {[llength [$net getBTerms]] > 0} {
+          lappend chained "[$inst getName]/$pin meets a port"
+        }
+      }
+    }
+  }
+  check "spares off the scan chains" [expr {[llength $chained] == 0 && $spare_flop_count == $group_count}] \
+    [expr {[llength $chained] ? "[llength $chained] connection(s): [join [lrange $chained 0 2] {; }]" :
+      "$spare_flop_count spare flops, scan input, scan enable and output on spare ties or open"}]
 
   # Supply layers in the grid
   set stripe_layers {}
@@ -451,8 +674,8 @@ if {![file readable $database]} {
 }
 
 # Write the result
-file mkdir $reports
-set report [open $reports/3_floorplan_check.txt w]
+file mkdir [file dirname $check_report]
+set report [open $check_report w]
 puts $report [join $results "\n"]
 close $report
 if {$failures > 0} {

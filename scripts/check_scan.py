@@ -88,7 +88,11 @@ def check(netlist_path, work, lines):
     lengths = [len(flops) for flops, _ in chains]
     print(f"  chain lengths {lengths}", flush=True)
     flops = [name for name, (cell, _) in netlist.instances.items() if re.match(r"sg13g2_s?df", cell)]
+    spares = [name for name in flops if name.startswith("spare_")]
+    flops = [name for name in flops if not name.startswith("spare_")]
     chained = sum(lengths)
+    spares_chained = [name for members, _ in chains for name in members if name.startswith("spare_")]
+    print(f"  {len(flops)} design flops, {len(spares)} spare flops left out", flush=True)
 
     # Shift a random pattern through all chains at once
     cycles = max(lengths) + COMPARE_BITS
@@ -133,6 +137,9 @@ def check(netlist_path, work, lines):
     verdict = "PASS" if chained == len(flops) else "FAIL"
     failures += verdict == "FAIL"
     lines.append(f"flops on the chains: {chained} of {len(flops)}  {verdict}")
+    verdict = "PASS" if not spares_chained else "FAIL"
+    failures += verdict == "FAIL"
+    lines.append(f"spare flops left out: {len(spares)}, on the chains: {len(spares_chained)}  {verdict}")
     return failures, chains
 
 

@@ -12,11 +12,12 @@ CHECK_THREADS ?= 4
 CHECK_LIMIT ?= timeout 3600
 CHECK_RUN = $(CHECK_LIMIT) $(OPENROAD) -exit -no_init -no_splash -threads $(CHECK_THREADS)
 SELF_TEST_DIR ?= $(BUILD_DIR)/check_self_test
-OWN_CHECK_TARGETS = check-scan check-xprop check-clock check-stages check-fanout check-utilization
+OWN_CHECK_TARGETS = check-scan check-xprop check-clock check-stages check-fanout check-utilization check-spares
 
 OWN_CHECKS += own-checks clock-power
 
-.PHONY: own-checks clock-power clock-power-estimate own-checks-self-test $(OWN_CHECK_TARGETS) $(addsuffix -self-test,$(OWN_CHECK_TARGETS))
+.PHONY: own-checks clock-power clock-power-estimate own-checks-self-test $(OWN_CHECK_TARGETS) $(addsuffix -self-test,$(OWN_CHECK_TARGETS)) \
+  check-floorplan-self-test spares-map
 
 # Run every check, also after a failure
 own-checks:
@@ -84,3 +85,36 @@ check-fanout-self-test check-utilization-self-test: check-%-self-test: $(PLACED_
 	  $(CHECK_RUN) scripts/check_$*.tcl
 	! REPORT_DIR=$(SELF_TEST_DIR) KEEP_LIST=$(REPORT_DIR)/synth_keep.txt CHECK_ODB=$(SELF_TEST_DIR)/missing.odb \
 	  $(CHECK_RUN) scripts/check_$*.tcl
+
+# Break two copies of the placed database, one spare input moved to a design net and one spare group
+# removed; the floorplan check must fail on each for that reason alone, and on a missing database
+check-floorplan-self-test: $(PLACED_ODB)
+	CHECK_ODB=$(PLACED_ODB) SELF_TEST_DIR=$(SELF_TEST_DIR) $(CHECK_RUN) scripts/check_floorplan_break.tcl
+	! CHECK_ODB=$(SELF_TEST_DIR)/floorplan_live_input.odb CHECK_REPORT=$(SELF_TEST_DIR)/check_floorplan_live_input.txt \
+	  $(CHECK_RUN) scripts/check_floorplan.tcl
+	grep '^FAIL  spare pins off live nets' $(SELF_TEST_DIR)/check_floorplan_live_input.txt
+	test "$$(grep -c '^FAIL' $(SELF_TEST_DIR)/check_floorplan_live_input.txt)" = 1
+	! CHECK_ODB=$(SELF_TEST_DIR)/floorplan_group_removed.odb CHECK_REPORT=$(SELF_TEST_DIR)/check_floorplan_group_removed.txt \
+	  $(CHECK_RUN) scripts/check_floorplan.tcl
+	grep '^FAIL  spare groups' $(SELF_TEST_DIR)/check_floorplan_group_removed.txt
+	grep '^FAIL  spare spread' $(SELF_TEST_DIR)/check_floorplan_group_removed.txt
+	test "$$(grep -c '^FAIL' $(SELF_TEST_DIR)/check_floorplan_group_removed.txt)" = 2
+	! CHECK_ODB=$(SELF_TEST_DIR)/missing.odb CHECK_REPORT=$(SELF_TEST_DIR)/check_floorplan_missing.txt \
+	  $(CHECK_RUN) scripts/check_floorplan.tcl
+	@echo "check-floorplan-self-test: PASS, each broken copy failed on its spare item"
+
+# Map the spare groups of the placed design: the list that placement wrote and a picture of the layout
+# with the spare cells in red and a circle of 100 um round each group
+SPARES_DEF ?= $(BUILD_DIR)/3_place.def
+spares-map: $(BUILD_DIR)/3_place.odb
+	test -s $(REPORT_DIR)/spares.txt
+	$(KLAYOUT) -zz -r scripts/spares_map.py -rd def_file=$(SPARES_DEF) -rd spares_file=$(REPORT_DIR)/spares.txt \
+	  -rd png_file=$(REPORT_DIR)/spares.png
+
+# Check the floorplan and the spare groups again on the final database
+FINAL_ODB ?= $(BUILD_DIR)/6_final.odb
+check-spares: $(FINAL_ODB)
+	CHECK_ODB=$(FINAL_ODB) CHECK_REPORT=$(REPORT_DIR)/check_spares.txt $(CHECK_RUN) -log $(LOG_DIR)/check_spares.log \
+	  scripts/check_floorplan.tcl
+
+check-spares-self-test: check-floorplan-self-test
