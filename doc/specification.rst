@@ -421,13 +421,17 @@ regions see about 110 fF and the trunk's last buffer 270 fF over up to 800 um, a
 The tree is balanced by sizing, not by delay buffers. The stage measures the mean arrival below
 each group driver and gives each driver the smallest size whose group lands within 30 ps of the
 mean of the gated groups. It then sizes each leaf to within 40 ps of the same target. A size is
-allowed only where the slew at its loads stays within 0.22 ns at the slow corner on placement
-parasitics. This was expected to keep the register clock pins near 110 ps at the typical corner,
-and the routed tree of run r14 reached 145.3 ps against the limit of 150 ps. Each SRAM clock pin
-hangs on a branch through a head, a driver and a leaf of its own, placed beside the pin on the
-macro's core side. Their loads are light, so the pin is clocked ahead of the registers, and
-the head is sized to bring it to 0.3 ns before the registers' mean arrival, which gives the reads
-setup margin and the inputs hold margin. Each SRAM clock pin is on the macro's core-facing edge,
+allowed only where the slew at its loads stays within 0.21 ns at the slow corner on placement
+parasitics. With 0.22 ns the routed tree of run r14 reached 145.3 ps at the typical corner
+against the limit of 150 ps, and release 1.3 lowers the limit to keep that margin. Each SRAM
+clock pin hangs on a branch through a head, a driver, a delay stage and a leaf of its own, placed
+beside the pin on the macro's core side. Their loads are light, so the pin is clocked ahead of
+the registers, and the head is sized to bring it to 0.22 ns before the registers' mean arrival at the slow corner
+on placement parasitics,
+which gives the reads setup margin and the inputs hold margin. Releases 1.0 to 1.2 had no delay
+stage and aimed at 0.3 ns. Because the skew with the SRAM clock pins runs from the earliest SRAM
+pin to the latest register, that lead reached 0.394 ns of skew in a trial of release 1.3, and
+the delay stage and the smaller lead bring it back under release 1.1's 0.358 ns. Each SRAM clock pin is on the macro's core-facing edge,
 so no branch crosses a macro.
 
 The nets above the leaves, from the trunk to the group drivers, carry a non-default rule of double
@@ -451,8 +455,9 @@ Each unit instance of the top is synthesized in a Yosys run of its own, and a la
 the mapped units to the top's glue logic and flattens them. A unit's run reads only the unit's
 own files and the parameter values that the top gives it, and it names every internal cell and
 net after the unit (``u_input._123_``). A change inside one unit therefore leaves the mapped
-cells, the connections and the net names of every other unit as they were, and an equivalence
-check after a later ECO compares unchanged units gate for gate. In one flat run, a change in
+cells, the connections and the net names of every other unit as they were. After a later ECO,
+the equivalence check compares the layout of each unchanged unit with the same synthesized
+netlist that the release was signed off against, and only the changed unit's cones are new. In one flat run, a change in
 ``rsd_input`` shifted Yosys's internal numbering, ABC mapped unchanged XOR cones of the
 Chien-Forney unit differently, and the equivalence check of that ECO could not decide two of
 them.
@@ -480,6 +485,57 @@ cell area                       577,355 um2     577,662 um2
 
 The runs per unit take 25 s against 44 s for the flat run, because the units are mapped in
 parallel, and a run after a change in one unit maps only that unit and joins again.
+
+Spare cells
+-----------
+
+Spare cells let a later function change be made in the metal layers alone. They are placed in
+69 groups, each of two abutting rows, over the standard-cell area that the SRAMs and their
+halos leave free. The group follows the design's own logic. Of the 27,548 placed cells of the
+kinds below, XNOR2 and XOR2 make 36%, NAND2 and NOR2 28%, OAI21 and AOI21 15%, INV 10%, BUF 10%
+and MUX2 0.6%, beside 5,065 scan flops. Each group therefore holds one cell of each kind, with
+the two XOR cells and the two NAND and NOR cells as the largest shares, one scan flop of the
+design's type, and three tie cells:
+
+===================  =====  ================================================
+Cell                 Count  Inputs
+===================  =====  ================================================
+``sg13g2_xnor2_1``   1      tied high
+``sg13g2_xor2_1``    1      tied high
+``sg13g2_nand2_1``   1      tied low
+``sg13g2_nor2_1``    1      tied low
+``sg13g2_o21ai_1``   1      tied low
+``sg13g2_mux2_1``    1      tied low
+``sg13g2_inv_1``     1      tied low
+``sg13g2_buf_1``     1      tied low
+``sg13g2_sdfrbpq_1`` 1      D, SCD and SCE tied low, RESET_B tied high, CLK on the clock tree
+``sg13g2_tielo``     2      shared by the group's low inputs, at most 8 loads each
+``sg13g2_tiehi``     1      shared by the group's high inputs
+===================  =====  ================================================
+
+A group takes 168.7 um2, and the 69 groups take 11,643 um2, 1.7% of the design's cell area
+against a ceiling of 2%. The groups stand on a staggered lattice whose pitch is sqrt(3) times
+100 um, so that no point of the standard-cell rows is more than about 100 um from a group.
+Lattice points that fall inside an SRAM or its halo are dropped, and each of the others moves to
+the nearest two rows with room for a group. Placement reports the covering radius that it
+measures over the rows, 99.1 um, and writes each group's place to ``spares.txt``.
+
+The spare cells are named ``spare_<group>_<cell>`` and their tie nets
+``spare_<group>_<level>_<index>``. They are created before global placement with a fixed
+status, so that placement works round them, and they are marked dont_touch, so that no repair
+step resizes, buffers, moves or removes them. The scan stitching leaves them out.
+
+Each spare flop's clock pin is on the clock tree, where the tree builder hangs it on the
+nearest leaf like any ungated register. A flop with a tied clock would leave its data pin as an
+unconstrained endpoint, which the timing checks reject. The 69 flops add 69 clock pin loads to
+the 5,070 of the design, about 1.4% of the clock tree's sinks. The tree releases the flops'
+dont_touch while it connects their clock pins and sets it again before timing repair.
+
+The floorplan check counts the groups and their cells, measures the covering radius against
+105 um, checks the spare area against 2% of the cell area, and fails if a spare input is on any
+net other than its group's tie nets, if a spare output is connected, or if a spare flop is in a
+scan chain. The spare flops' clock pins are the one exception, on the clock tree. The check
+runs on the placed and on the final database.
 
 Sizes and margins
 -----------------
