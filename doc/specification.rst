@@ -578,7 +578,10 @@ each ring cell's swap and pass selects. Three more were added after placement. T
 denominator has one register copy for each half of each inverse-table slice. The ring's exit flags
 have three copies, one for their single uses and one for each half of the Chien-Forney write
 vectors. The frame store registers its byte lane once for each bank, so that each bank decodes its
-own write mask.
+own write mask. Release 1.3 adds two more, because synthesis per unit no longer shares logic
+between units. The sequencer's output start has a third copy, so that each status beat of the
+output unit has a start of its own, and the output unit's burst flag ``compute_run`` has two
+copies, one for each half of its position counter.
 
 The limits stand in ``signoff/bluefish_rsd.limits.toml``. The derived figures below hold at 8 cells.
 Slack, cell count, area and insertion delay are measured at the first synthesis and placement and

@@ -104,7 +104,7 @@ $(BUILD_DIR)/2_2_pdn.odb: $(STAMP_DIR)/pdn.sum
 pdn: $(BUILD_DIR)/2_2_pdn.odb
 
 # Placement
-STAMP_INPUTS_place = flow/place.tcl flow/timing.tcl flow/scan.tcl flow/check_chains.tcl flow/libraries.tcl $(FUNC_SDC) $(BUILD_DIR)/2_2_pdn.odb
+STAMP_INPUTS_place = flow/place.tcl flow/spares.tcl flow/timing.tcl flow/scan.tcl flow/check_chains.tcl flow/libraries.tcl $(FUNC_SDC) $(BUILD_DIR)/2_2_pdn.odb
 
 $(STAMP_DIR)/place.sum: $(BUILD_DIR)/2_2_pdn.odb
 

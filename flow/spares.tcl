@@ -8,9 +8,9 @@ set core [$block getCoreArea]
 # Cells of one group, lower row then upper row, west to east
 # Of the 27,548 cells of the kinds below in the placed netlist, XNOR2 and XOR2 make 36%, NAND2
 # and NOR2 28%, OAI21 and AOI21 15%, INV 10%, BUF 10% and MUX2 0.6%, beside 5,065 scan flops.
-# A group of 175 um2, 1.8% of the cell area over 69 groups, holds a scan flop, three ties and
-# eight logic cells: one of each kind, and the two left over to the largest shares, XOR and
-# NAND/NOR. OAI21 stands for its kind, being the more common. RESET_B and the XOR inputs are
+# A group of 168.7 um2, about 1.7% of the cell area over 69 groups, holds a scan flop, three
+# ties and eight logic cells: one of each kind, and the two left over to the largest shares, XOR
+# and NAND/NOR. OAI21 stands for its kind, being the more common. RESET_B and the XOR inputs are
 # tied high and the fifteen other inputs low, at most eight loads a tie.
 set spare_rows {
   {

@@ -241,7 +241,7 @@ module bluefish_rsd #(
 
   // frame timeline
   logic       output_start;
-  logic [1:0] output_start_copy;
+  logic [2:0] output_start_copy;
   logic [2:0] output_frame_number;
   logic       output_corr_parity;
   logic [1:0] output_corr_trial;

@@ -11,7 +11,7 @@ module rsd_output
 
   // frame descriptor, valid with start
   input  logic        start,
-  input  logic [1:0]  start_copy,
+  input  logic [2:0]  start_copy,
   input  logic [2:0]  frame_number,
   input  logic        corr_parity,
   input  logic [1:0]  corr_trial,
@@ -99,6 +99,11 @@ module rsd_output
   always_ff @(posedge gated_clk) begin
     if (start_copy[1]) begin
       status_beat0 <= status0;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (start_copy[2]) begin
       status_beat1 <= status1;
     end
   end
@@ -108,13 +113,32 @@ module rsd_output
   logic [3:0] lead_count;
   logic       fetch_run;
   logic [7:0] fetch_beat;
-  logic       compute_run;
+  (* keep *) logic compute_run;
+  (* keep *) logic compute_run_copy;
   logic [7:0] position;
   logic       data_beat;
   logic       burst_done;
 
   assign data_beat = compute_run && position[7:5] != 3'b000;
   assign burst_done = compute_run && position == STATUS1_POSITION;
+
+  // Register the burst flag twice from one next state
+  // The copy drives the port registers, so that neither flop drives more than 24 loads.
+  logic compute_next;
+
+  always_comb begin
+    compute_next = compute_run;
+    if (unit_rst || start || burst_done) begin
+      compute_next = 1'b0;
+    end else if (fetch_run && fetch_beat == 8'd2) begin
+      compute_next = 1'b1;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    compute_run <= compute_next;
+    compute_run_copy <= compute_next;
+  end
 
   always_ff @(posedge gated_clk) begin
     if (unit_rst) begin
@@ -123,7 +147,6 @@ module rsd_output
       lead_count <= '0;
       fetch_run <= 1'b0;
       fetch_beat <= '0;
-      compute_run <= 1'b0;
       position <= FIRST_POSITION;
     end else if (start) begin
       frame_active <= 1'b1;
@@ -131,7 +154,6 @@ module rsd_output
       lead_count <= '0;
       fetch_run <= 1'b0;
       fetch_beat <= '0;
-      compute_run <= 1'b0;
       position <= FIRST_POSITION;
     end else begin
       if (lead_run) begin
@@ -147,9 +169,6 @@ module rsd_output
         if (fetch_beat == LAST_FETCH) begin
           fetch_run <= 1'b0;
         end
-        if (fetch_beat == 8'd2) begin
-          compute_run <= 1'b1;
-        end
       end
 
       if (compute_run) begin
@@ -157,7 +176,6 @@ module rsd_output
       end
 
       if (burst_done) begin
-        compute_run <= 1'b0;
         frame_active <= 1'b0;
       end
     end
@@ -311,7 +329,7 @@ module rsd_output
       m_axis_tuser <= 1'b0;
       m_axis_tdest <= 1'b0;
       m_axis_tlast <= 1'b0;
-    end else if (compute_run) begin
+    end else if (compute_run_copy) begin
       m_axis_tvalid <= 1'b1;
       m_axis_tdata <= burst_done ? status_beat1 : status_beat0;
       m_axis_tuser <= 1'b1;

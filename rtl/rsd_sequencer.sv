@@ -33,7 +33,7 @@ module rsd_sequencer #(
 
   // output descriptor
   output logic       output_start,
-  output logic [1:0] output_start_copy,
+  output logic [2:0] output_start_copy,
   output logic [2:0] output_frame_number,
   output logic       output_corr_parity,
   output logic [1:0] output_corr_trial,
@@ -104,7 +104,7 @@ module rsd_sequencer #(
   localparam int CORR_WRITE_NEXT = FRAME_PERIOD + ENTRY_FIRST + FIRST_WRITE_DELAY; // next frame's first write
 
   localparam int COUNT_WIDTH = 10;
-  localparam int START_COPIES = 2;
+  localparam int START_COPIES = 3;
 
   (* keep *) logic unit_rst;
 
@@ -260,7 +260,7 @@ module rsd_sequencer #(
     end
   end
 
-  // Copy the start for the two halves of the descriptor
+  // Copy the start for the descriptor and each status beat
   for (genvar c = 0; c < START_COPIES; c++) begin : g_start
     (* keep *) logic start;
 

@@ -17,7 +17,7 @@ OWN_CHECK_TARGETS = check-scan check-xprop check-clock check-stages check-fanout
 OWN_CHECKS += own-checks clock-power
 
 .PHONY: own-checks clock-power clock-power-estimate own-checks-self-test $(OWN_CHECK_TARGETS) $(addsuffix -self-test,$(OWN_CHECK_TARGETS)) \
-  check-floorplan-self-test spares-map
+  check-floorplan-self-test spares-map synth-compare
 
 # Run every check, also after a failure
 own-checks:
@@ -118,3 +118,21 @@ check-spares: $(FINAL_ODB)
 	  scripts/check_floorplan.tcl
 
 check-spares-self-test: check-floorplan-self-test
+
+# Change one gate of the input unit in a scratch copy of the RTL, synthesize it, and compare
+# the two netlists unit by unit; nothing outside u_input may differ, and the same comparison
+# with no unit allowed must fail
+SYNTH_COMPARE_DIR ?= $(BUILD_DIR)/synth_compare
+synth-compare: $(BUILD_DIR)/1_synth.v
+	rm -rf $(SYNTH_COMPARE_DIR)
+	mkdir -p $(SYNTH_COMPARE_DIR)/rtl
+	cp $(RTL_FILES) $(SYNTH_COMPARE_DIR)/rtl/
+	sed -i 's/if (data_beat \&\& too_close) begin/if (data_beat || too_close) begin/' $(SYNTH_COMPARE_DIR)/rtl/rsd_input.sv
+	test "$$(diff rtl/rsd_input.sv $(SYNTH_COMPARE_DIR)/rtl/rsd_input.sv | grep -c '^>')" = 1
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) synth BUILD_DIR=$(SYNTH_COMPARE_DIR)/build \
+	  RTL_FILES="$(addprefix $(SYNTH_COMPARE_DIR)/rtl/,$(notdir $(RTL_FILES)))"
+	$(PYTHON) scripts/compare_netlists.py $(BUILD_DIR)/1_synth.v $(SYNTH_COMPARE_DIR)/build/1_synth.v --allow u_input \
+	  | tee $(REPORT_DIR)/synth_compare.txt
+	! $(PYTHON) scripts/compare_netlists.py $(BUILD_DIR)/1_synth.v $(SYNTH_COMPARE_DIR)/build/1_synth.v \
+	  > $(SYNTH_COMPARE_DIR)/self_test.txt
+	@echo "synth-compare: PASS, only u_input differs, and the comparison fails when u_input is not allowed"
