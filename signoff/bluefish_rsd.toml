@@ -36,3 +36,9 @@ built = "build/bluefish_rsd/views/bluefish_rsd_shift_slow.lib"
 [[rebuilt]]
 committed = "views/bluefish_rsd_shift_fast.lib"
 built = "build/bluefish_rsd/views/bluefish_rsd_shift_fast.lib"
+
+# The count clear is caught by the short-packet count run
+[[fault]]
+name = "count_not_cleared"
+patch = "tests/faults/count_not_cleared.patch"
+fails = "bench:run/test=short_count"

@@ -163,8 +163,11 @@ um2 of cells after them, 54.1% of the frozen core):
 | 8792493 | one register copy per half of each Chien-Forney inverse-table slice | fanout report of r04, one flop at 25 loads |
 | 8792493 | the frame store's byte lane registered once per bank | sign-off electrical of r04, bit-mask nets across both banks |
 | 84746b3 | the ring's exit flags in three kept copies | fanout report of a trial placement, two flops at 29 loads |
+| e5b1b4d | the short-packet count cleared when an answer takes it (release 1.3, the function of release 1.2) | interface change of release 1.2 |
+| d66af68 | a third copy of the output start, and a copy of the output burst flag for the port registers | fanout report of the first placement with synthesis per unit, flops at 28 and 25 loads |
 
-The closure work of runs r08 to r11 changed no RTL. The frozen outline is also a locked goal of
+The closure work of runs r08 to r11 changed no RTL, and the RTL changes of release 1.3 moved no
+part of the outline. The frozen outline is also a locked goal of
 the sign-off limits (`die_area_um2`).
 
 ## What is closed and what is open
@@ -178,22 +181,7 @@ signoff`. In r14 and r15 every sign-off check and every own check passed.
 
 Open, or weak:
 
-- Release 1.2's `equiv` leaves two registers of the Chien-Forney sum undecided (tool row in
-  `tb/pending`), so the ECO configuration cannot give `SIGNOFF PASS` or pass `--release`. Neither
-  `patience` 12 nor a resynthesis from release 1.1's relative source paths changed it, and a
-  rerun of the check on 2026-12-22 gave the same. The own stand-in `make eco1-check-points`
-  proves both. A first trial with Yosys's `equiv_simple` also passed release 1.1's unpatched count
-  and was dropped.
-- The ECO's new wires may pass a clock net with the double-spacing rule at single spacing: the
-  ECO stage takes the rule off while it routes, and sign-off holds such nets to the LEF's
-  spacing only. This was not checked.
-- The lock check does not hold `signoff/bluefish_rsd_eco1.toml` to include the locked limits, as
-  no locked file has its name; it does include them.
-
-- The clock slew is 145.3 ps at the typical corner against 150 ps, at
-  `u_erasure.g_rotate[0].rotate_reg/CLK`. The clock tree stage limits the slew at the loads of a
-  sized cell to 0.22 ns at the slow corner on placement parasitics, which was taken to give about
-  110 ps at the typical corner, and the routed leaf nets gave more.
+OPEN_NEW_ITEMS
 - The reset synchronizer's own group is clocked 0.155 ns ahead of the register mean at the slow
   corner (sign-off's port skew), because the smallest sizes cannot delay its light load further.
   The skew with the SRAM clock pins, 0.358 ns, stays 0.142 ns under its 0.5 ns budget.
@@ -220,13 +208,14 @@ in `$FLOW_HOME`, and the sign-off command `signoff`, which judges every check of
 | `make cases` | regenerates `tests/cases/` from `model/gen_cases.py` |
 | `make bench` | lock, design and bench checks of `signoff` |
 | `make place` | synthesis, floorplan, power grid and placement into `build/bluefish_rsd/` |
-| `make signoff` | the whole flow to GDS, the full sign-off run and the project's own checks, then the ECO of release 1.2 with its sign-off run and own checks; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | the whole flow to GDS, the full sign-off run and the project's own checks; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make views` | LEF with antenna areas, Liberty of both modes at the slow and fast corner, netlist, SPEF, SDC and the stage and fanout reports in `build/bluefish_rsd/views/` |
 | `make rc-correlation` | fits the per-layer parasitics to a sign-off extraction and writes `flow/layer_rc.tcl` and `runs/rc_correlation.txt` |
-| `make own-checks` | scan shift, four-state, clock, per-stage, fanout and utilization checks |
-| `make eco1-build` | release 1.2: the patched copy, its synthesis, the ECO on a copy of release 1.1's final database, GDS and views in `build/bluefish_rsd_eco1/` |
-| `make eco1-bench` | lock, design and bench checks of the ECO configuration, as CI runs them |
-| `make eco1-check-points` | the own stand-in for sign-off's two undecided equivalence points, with its self-tests |
+| `make own-checks` | scan shift, four-state, clock, per-stage, fanout, utilization and spare cell checks |
+| `make own-checks-self-test` | each own check on a broken input, where it must fail |
+| `make check-floorplan` | floorplan, pins, scan and spare groups of the placed database |
+| `make synth-compare` | synthesizes a copy of the RTL with one gate changed in `u_input` and shows that no other unit's netlist changes |
+| `make spares-map` | a picture of the spare groups over the placed layout |
 | `make clock-power` | the clock power of the sign-off run by tree level and cell size, from sign-off's power report |
 | `make clock-power-estimate` | the same breakdown of a tree before routing, under the activity of a sign-off run (`ESTIMATE_ODB`, `ESTIMATE_ACTIVITY`) |
 
