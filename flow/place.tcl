@@ -53,6 +53,50 @@ buffer_ports -inputs
 # Repair slew, capacitance and fanout
 repair_design
 
+# Give scan_en one buffer at its pin
+# Left to repair, the pin drove two fanout buffers 170 um into the core, the router then put
+# three antenna diodes on that wire, and the abstract's antenna areas of scan_en changed.
+set pin_box [[$block findBTerm scan_en] getBBox]
+set pin_x [expr {double([$pin_box xMin] + [$pin_box xMax]) / 2 / $dbu}]
+set pin_y [expr {double([$pin_box yMax]) / $dbu + 2.0}]
+insert_buffer -buffer_cell sg13g2_buf_1 -net scan_en -location [list $pin_x $pin_y] \
+  -buffer_name scan_en_port_buffer -net_name scan_en_buffered
+foreach inst [$block getInsts] {
+  if {[string match scan_en_port_buffer* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
+# Move the output registers' own loads behind a buffer beside each register
+# The port wire of a held register then carries only the output buffer, so its clock to
+# output does not depend on where its internal loads were placed (m_axis_tvalid also feeds
+# the output unit's clock gate enable, 600 um away).
+set buffered 0
+foreach register $port_registers {
+  set net [[$register findITerm Q] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    set drives_port 0
+    foreach output [$load getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [llength [[$output getNet] getBTerms]] > 0} {
+        set drives_port 1
+      }
+    }
+    if {!$drives_port} {
+      lappend loads [get_pins "[$load getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  if {[llength $loads] == 0} continue
+  lassign [$register getLocation] x y
+  set name "[$register getName]_internal"
+  insert_buffer -buffer_cell sg13g2_buf_1 -net [get_nets [$net getName]] -load_pins $loads \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_net
+  incr buffered
+}
+puts "Output registers with internal loads buffered: $buffered"
+
 # Legalize
 detailed_placement
 optimize_mirroring
