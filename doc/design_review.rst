@@ -195,34 +195,34 @@ Every case was fixed in the specification or answered in the table. Bench runs a
      - The ceiling is taken against the design's standard cells as placed, scan flops and port
        buffers included, spares and SRAMs left out. The floorplan check states the area that it
        divides by.
-     - floorplan check of r21 (placed and final databases)
+     - floorplan check of r23 (placed and final databases)
    * - A lattice of 173 um pitch holds at most 67 points over the core, and a point dropped inside
        an SRAM halo leaves row sites near the halo edge more than 105 um from any group.
      - serious
      - None in the structure. The lattice is stretched to end on the core edges and each point
        moves to the nearest free pair of rows, and the covering radius is measured over every row,
        not derived. It came out at 99.1 um with 69 groups, and the check fails above 105 um.
-     - floorplan check of r21
+     - floorplan check of r23
    * - Every ungated group holds exactly 64 registers, so a spare flop hung on the nearest leaf would
        make nine loads, and a spare under a gated leaf would run under an unrelated enable.
      - serious
      - The spare flops join the ungated registers before the tree splits them, so the group count
        follows (775 ungated sinks in 13 groups) and no leaf drives more than eight loads. The
        specification's tree table gives the counts of the run.
-     - clock tree stage and fanout check of r21
+     - clock tree stage and fanout check of r23
    * - A spare flop whose D is tied has no clocked arrival at D, so it was expected to be an
        unconstrained endpoint with its clock on the tree as well.
      - serious
      - None. The placement check's check_setup passed with the clocked spare flops, and sign-off's
        constrained check passed on the final layout. A flop with a tied clock was not tried.
-     - placement check in CI, sign-off constrained check of r21
+     - placement check in CI, sign-off constrained check of r23
    * - Five flops of ``rsd_output`` hold a constant or a copy of another unit's register, because
        synthesis no longer optimizes across units, and they serve no function.
      - serious
      - Not fixed in release 1.3. They are the measured cost of synthesis per unit (five flops,
        245 um2), listed in the README as a weakness. Removing them needs a change of the unit's
        interface in the RTL.
-     - synthesis reports of r21
+     - synthesis reports of r23
    * - The floorplan check fails on the final database once an ECO connects a spare, so an ECO's
        own checks could never pass.
      - serious
@@ -235,11 +235,11 @@ Every case was fixed in the specification or answered in the table. Bench runs a
      - The specification now says that unchanged units are compared with the same synthesized
        netlist that the release was signed off against, which is what sign-off's equivalence check
        does.
-     - equivalence check of r21
+     - equivalence check of r23
    * - The SRAM delay stage has no row in the tree table, which then miscounts the cells, and the
        0.22 ns lead names no corner, while a delay stage scales differently across corners.
      - minor
      - The table gives the delay stage and the counts of the run, and the lead is stated at the slow
        corner on placement parasitics. Hold at the SRAM inputs is timed by sign-off at every
        corner.
-     - sign-off hold of r21
+     - sign-off hold of r23

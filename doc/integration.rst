@@ -223,10 +223,30 @@ Note these limits of the views:
 * No timing view has arcs for ``scan_en`` or ``scan_mode``, so the change between shift and
   capture can only be timed flat.
 
+Changes since release 1.2
+-------------------------
+
+Release 1.3 is a new layout at release 1.1's outline and pins, with release 1.2's function in the
+RTL: the short-packet count is cleared whenever an answer takes it, as in release 1.2. The
+synthesis maps each unit on its own, and 69 groups of spare cells are placed for metal-only
+changes after tape-out. For an integrator the changes are these:
+
+* The abstract is release 1.1's, byte for byte, so the chip keeps its LEF.
+* The GDS, the netlist and the four timing views are new. The table gives the arcs that moved
+  most against release 1.1's views, as ``scripts/compare_liberty.py`` reports them. The scan
+  ports move with the new chain order and are timed in shift mode only.
+
+ARCS_TABLE
+
+* Latency, throughput, constraints, pins and the supply feed points are those of release 1.1.
+* The layout holds 69 groups of spare cells, named ``spare_*``. The specification's section on
+  spare cells gives their content and places.
+
 Changes since release 1.1
 -------------------------
 
-Release 1.2 changes what answer beat 1 reports. Release 1.1 (commit d3a8ff2) counted the short
+Release 1.2 changes what answer beat 1 reports. Release 1.3 carries the same function in its
+RTL and replaces release 1.2. Release 1.1 (commit d3a8ff2) counted the short
 packets from reset and held the count at 255, so after 255 short packets in a pass every answer
 read 255 until the macro was reset. Release 1.2 clears the count whenever an answer takes it,
 whether the configuration value is accepted or refused, so each answer reports the short packets

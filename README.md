@@ -9,55 +9,27 @@ modified-Euclidean cells. The macro holds five single-port SRAMs.
 
 ![Routed macro, run r14](runs/routed.png)
 
-Release 1.2, the short-packet count ECO, is **not signed off**: its sign-off configuration gives
-`SIGNOFF OPEN` on one check, equivalence, which leaves two registers undecided at its solver's
-fixed conflict limit. That check is a tool row in `tb/pending`, and the project's own stand-in,
-`make eco1-check-points`, proves both registers. Release 1.2 is commit 632e57d: its release run
-r18 (clean clone, `make signoff`) gave `SIGNOFF OPEN` for the ECO, and `SIGNOFF FAIL` under
-`--release`, where nothing may be open, on that row alone. The macro is **signed off** as release
-1.1, commit d3a8ff2: run r15 rebuilt a clean checkout of
-that commit with `make signoff` and got `SIGNOFF PASS` under the current limits, with every own
-check of the project passing, and `signoff run signoff/bluefish_rsd.toml --release` on the same
-build gave `SIGNOFF PASS` as well. Run r17 rebuilt it from commit 6a9101f, byte for byte the same final database. The
-list of open items, `tb/pending`, holds the one row of release 1.2.
+The macro is **signed off** as release 1.3, commit REL_COMMIT. Release 1.3 is a respin at release
+1.1's outline, pins and abstract with release 1.2's function in the RTL, synthesis that maps each
+unit on its own, and 69 groups of spare cells for metal-only changes. Run r23 rebuilt a clean
+clone with `make signoff SIGNOFF_ARGS=--record` and got `SIGNOFF PASS`, and the release run r24
+rebuilt a clean clone of the release commit with `make signoff` and got `SIGNOFF PASS` with and
+without `--release`, with every own check passing. Release 1.3 replaces release 1.2, which was
+not signed off, and carries its function. The list of open items, `tb/pending`, is empty.
+
+## Release 1.3
+
+RELEASE_13_TEXT
 
 ## Release 1.2
 
-Release 1.2 clears the short-packet count of answer beat 1 whenever an answer takes it, where
-release 1.1 counted from reset and stopped at 255. The interface document gives the rule and the
-integration notes say what changed. The change is an ECO on release 1.1's routed database: the
-RTL, scripts and build of release 1.1 stay as they are, `make signoff` rebuilds release 1.1 and
-signs it off, then `flow/eco_short_count.tcl` adds nine cells (one NAND3 and eight AND2 in front
-of the count's D pins) to a copy of its final database, and `signoff/bluefish_rsd_eco1.toml` signs
-the ECO off. The patches of the RTL, the model, the case generator and the bench are in `eco/`,
-and make applies them to a copy under `build/bluefish_rsd_eco1/src/`. The ECO changes every layer
-in its area, cells included, so it is not a metal-only change, and the layout holds no spare
-cells for a metal-only change after tape-out.
-
-Run r17 (clean clone of commit 6a9101f, `make signoff SIGNOFF_ARGS=--record`) gave `SIGNOFF PASS`
-for release 1.1 and `SIGNOFF OPEN` for the ECO: 31 checks pass, among them `frozen` (ports, pins,
-pin order, outline, clock tree and placement kept; 9 cells added, 0 moved, 24 nets rerouted), the
-goals, the new bench run `short_count`, the fault that puts release 1.1's input unit back (caught
-by `short_count`), DRC and LVS, and every own check on the ECO's layout passed. `equiv` left
-`u_chien_forney.sum_numerator[1][4]` and `[2][2]`, outside the change, undecided: its ABC stops at
-a fixed 50,000 conflicts, and `patience` does not raise that limit. The patch shifts Yosys's
-internal numbering, so ABC maps these unchanged XOR cones differently from release 1.1's
-synthesis; a resynthesis from release 1.1's relative source paths gave the same netlist. The own
-check `scripts/check_points.py` cuts both netlists at name-matched registers, holds scan off and
-proves each register's next state with Yosys's SAT solver, which has no conflict limit: it proves
-both points and the eight count registers in seconds, finds one inverted gate in each cone, and
-finds release 1.1's layout different from the patched synthesis at every count register. The
-`rtl` check, layout against the patched RTL, passes. The LEF is release 1.1's, and the Liberty
-files differ by up to 10 ps at the input port registers, so they are committed as
-`views/bluefish_rsd_eco1_*.lib`.
-
-Release 1.2 is commit 632e57d, which adds r17's record and changes no input of the flow. Run r18
-rebuilt a clean clone of it with `make signoff`: release 1.1 gave `SIGNOFF PASS` with 31 checks,
-the ECO `SIGNOFF OPEN` with 32 checks passing (the record check against r17's `runs/signoff.csv`
-among them) and `equiv` open, and every own check of both passed. Both final databases are byte
-for byte r17's. `signoff run --release` on the same build gave `SIGNOFF PASS` for release 1.1 and
-`SIGNOFF FAIL` for the ECO, on `equiv` alone. Release 1.1 stays commit d3a8ff2 and is
-still rebuilt by the same `make signoff`.
+Release 1.2 cleared the short-packet count of answer beat 1 whenever an answer takes it, as an ECO
+of nine cells on release 1.1's routed database. It was **not signed off**: sign-off's equivalence
+check left two registers of the Chien-Forney sum undecided at its solver's fixed conflict limit,
+because the patched RTL's flat synthesis mapped those unchanged cones differently. Release 1.3
+replaces it and carries its function in the RTL. Release 1.2 is commit 632e57d, and `make
+signoff` in a checkout of that commit rebuilds release 1.1 and then the ECO of release 1.2. Its
+runs are r16 to r18.
 
 | Target of 1.2 | Limit | Result (r18, equal to r17) |
 |---|---|---|
