@@ -236,7 +236,19 @@ changes after tape-out. For an integrator the changes are these:
   most against release 1.1's views, as ``scripts/compare_liberty.py`` reports them. The scan
   ports move with the new chain order and are timed in shift mode only.
 
-ARCS_TABLE
+Each row gives the largest change of any table value in the group, release 1.3's view less
+release 1.1's, in the functional views unless the row says otherwise.
+
+=========================================  ===========  ===========
+Arcs                                       Slow corner  Fast corner
+=========================================  ===========  ===========
+``clk``, latest clock tree path            +0.027 ns    -0.016 ns
+``clk``, earliest clock tree path          +0.026 ns    +0.008 ns
+``m_axis_*``, clock to output              -0.190 ns    -0.074 ns
+``s_axis_*`` and ``rst_n``, setup          -0.194 ns    +0.079 ns
+``s_axis_*`` and ``rst_n``, hold           -0.205 ns    -0.085 ns
+``scan_in`` and ``scan_out``, shift views  -0.388 ns    +0.130 ns
+=========================================  ===========  ===========
 
 * Latency, throughput, constraints, pins and the supply feed points are those of release 1.1.
 * The layout holds 69 groups of spare cells, named ``spare_*``. The specification's section on

@@ -388,26 +388,28 @@ trunk           the next trunk buffer, the last one the    3       ``sg13g2_buf_
                 core centre
 region          3 branches in one quarter of the core      4       ``sg13g2_buf_16``
 branch          7 or 8 group heads                         12      ``sg13g2_buf_8``
-group head      the group driver beside it                 87      clock gate copy, or
+group head      the group driver beside it                 90      clock gate copy, or
                                                                    ``sg13g2_buf_1`` for ungated
                                                                    registers
-group driver    at most 8 leaves across the group          87      ``sg13g2_buf_2`` to
+group driver    at most 8 leaves across the group          90      ``sg13g2_buf_2`` to
                                                                    ``sg13g2_buf_16``, sized
-leaf            at most 8 registers, or one SRAM clock     654     ``sg13g2_buf_1`` to
+leaf            at most 8 registers, or one SRAM clock     674     ``sg13g2_buf_1`` to
                 pin                                                ``sg13g2_buf_8``, sized
+SRAM delay      the SRAM leaf                              5       ``sg13g2_buf_1``
 ==============  =========================================  ======  ===============================
 
 A group holds at most 8 x 8 = 64 registers. Each clock gate of the RTL gets one copy for every 64 of
 its registers, found by splitting the registers' placement in halves along the wider side, and
 each copy stands at its group's centre. Every copy shares the enable, the scan enable and the clock
-of its gate, so each group stays gated by one enable. The 4,359 gated registers behind the 14 gates
-form 70 groups. The 706 ungated registers form 12 more, each with a ``sg13g2_buf_1`` as its head,
-and one of them holds the two stages of the reset synchronizer alone. On leaves of different groups
+of its gate, so each group stays gated by one enable. The 4,365 gated registers behind the 14 gates
+form 71 groups. The 776 ungated registers, the 69 spare flops among them, form 14 more, each with
+a ``sg13g2_buf_1`` as its head, and one of them holds the two stages of the reset synchronizer
+alone. On leaves of different groups
 the two stages would be skewed apart, and hold repair would put a buffer between them. The gate's
 output drives only its group driver, which stands beside it, because the gate's weak output would
-otherwise make its delay depend on the spread of its group. Branches take the 87 heads (82 groups
+otherwise make its delay depend on the spread of its group. Branches take the 90 heads (85 groups
 and 5 SRAM heads) split by place into 12 sets, and regions take the branches in four sets of
-three.
+three. These counts are those of run r23, whose tree holds 878 cells.
 
 The sizes follow from the loads: 2.9 fF for a register clock pin, 2.6 fF for an ``sg13g2_buf_2``
 input and about 0.15 fF per um of wire at the typical corner. A leaf of eight registers within
@@ -491,9 +493,9 @@ Spare cells
 
 Spare cells let a later function change be made in the metal layers alone. They are placed in
 69 groups, each of two abutting rows, over the standard-cell area that the SRAMs and their
-halos leave free. The group follows the design's own logic. Of the 27,548 placed cells of the
-kinds below, XNOR2 and XOR2 make 36%, NAND2 and NOR2 28%, OAI21 and AOI21 15%, INV 10%, BUF 10%
-and MUX2 0.6%, beside 5,065 scan flops. Each group therefore holds one cell of each kind, with
+halos leave free. The group follows the design's own logic. Of the 27,548 cells of the kinds
+below in release 1.1's placed netlist, XNOR2 and XOR2 make 36%, NAND2 and NOR2 28%, OAI21 and
+AOI21 15%, INV 10%, BUF 10% and MUX2 0.6%, beside 5,065 scan flops. Each group therefore holds one cell of each kind, with
 the two XOR cells and the two NAND and NOR cells as the largest shares, one scan flop of the
 design's type, and three tie cells:
 
@@ -528,7 +530,7 @@ step resizes, buffers, moves or removes them. The scan stitching leaves them out
 Each spare flop's clock pin is on the clock tree, where the tree builder hangs it on the
 nearest leaf like any ungated register. A flop with a tied clock would leave its data pin as an
 unconstrained endpoint, which the timing checks reject. The 69 flops add 69 clock pin loads to
-the 5,070 of the design, about 1.4% of the clock tree's sinks. The tree releases the flops'
+the 5,072 of the design, about 1.4% of the clock tree's sinks. The tree releases the flops'
 dont_touch while it connects their clock pins and sets it again before timing repair.
 
 The floorplan check counts the groups and their cells, measures the covering radius against

@@ -61,6 +61,10 @@ set pin_x [expr {double([$pin_box xMin] + [$pin_box xMax]) / 2 / $dbu}]
 set pin_y [expr {double([$pin_box yMax]) / $dbu + 2.0}]
 insert_buffer -buffer_cell sg13g2_buf_1 -net scan_en -location [list $pin_x $pin_y] \
   -buffer_name scan_en_port_buffer -net_name scan_en_buffered
+
+# Connect its supplies, then hold it
+# global_connect skips a dont_touch cell (ODB-0383).
+global_connect
 foreach inst [$block getInsts] {
   if {[string match scan_en_port_buffer* [$inst getName]]} {
     $inst setDoNotTouch 1

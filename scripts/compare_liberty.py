@@ -99,13 +99,13 @@ def main():
     for key in sorted(set(before) & set(after)):
         if len(before[key]) != len(after[key]):
             fail(f"table size differs for {key}")
-        difference = max(abs(a - b) for a, b in zip(before[key], after[key]))
+        difference = max((b - a for a, b in zip(before[key], after[key])), key=abs)
         changes.append((difference, key))
-    changes.sort(reverse=True)
-    print(f"{len(changes)} tables compared, {sum(1 for d, _ in changes if d > 0)} differ")
-    print(f"{'pin':<18} {'related':<10} {'type':<22} {'table':<16} {'max change, ns':>14}")
+    changes.sort(key=lambda change: abs(change[0]), reverse=True)
+    print(f"{len(changes)} tables compared, {sum(1 for d, _ in changes if d != 0)} differ")
+    print(f"{'pin':<18} {'related':<10} {'type':<22} {'table':<16} {'largest change, ns':>18}")
     for difference, (pin, related, timing_type, table) in changes[:args.top]:
-        print(f"{pin:<18} {str(related):<10} {timing_type:<22} {table:<16} {difference:14.4f}")
+        print(f"{pin:<18} {str(related):<10} {timing_type:<22} {table:<16} {difference:+18.4f}")
     return 1 if missing or added else 0
 
 
