@@ -216,7 +216,7 @@ Limits of the hand-off
 
 Note these limits of the views:
 
-* The views are written from the final database of the signed-off run (r14 in ``runs/``) and
+* The views are written from the final database of the signed-off run (r23 in ``runs/``) and
   change when the design does.
 * The antenna areas of the abstract cover the cell pins on each pin's net. They leave out the
   metal of the macro's own wires from the pin to those cells.

@@ -80,3 +80,12 @@ Records
 * ``r18_release_1_2.rst``: the release run of commit 632e57d: release 1.1 ``SIGNOFF PASS`` with and
   without ``--release``; the ECO ``SIGNOFF OPEN`` on the equivalence row, and ``SIGNOFF FAIL``
   under ``--release``, where nothing may be open.
+* ``r19_rtl_count_trial.rst``: the count clear in the RTL with the flat synthesis and a lower
+  clock slew limit: slew 134.0 ps, but 0.394 ns of skew with the SRAM clock pins.
+* ``r20_sram_delay_stage.rst``: a delay stage on each SRAM clock, skew 0.301 ns.
+* ``r21_first_respin.rst``: the first build with synthesis per unit and spare cells, two flops
+  over 24 loads, and the comparison of placed paths with the flat synthesis.
+* ``r22_clones_abstract.rst``: the clones, and the scan_en and m_axis_tvalid faults of the rebuilt
+  views.
+* ``r23_record_1_3.rst``: the record run of release 1.3 from a clean clone of commit a33c396:
+  ``SIGNOFF PASS`` with 31 checks, every own check passing.

@@ -7,19 +7,66 @@ Bluefish-RSD is a CCSDS RS(255,223) errors-and-erasures decoder with generalized
 of every frame at a constant latency of 704 cycles. The key equation is solved by a ring of eight
 modified-Euclidean cells. The macro holds five single-port SRAMs.
 
-![Routed macro, run r14](runs/routed.png)
+![Routed macro, run r23](runs/routed.png)
 
-The macro is **signed off** as release 1.3, commit REL_COMMIT. Release 1.3 is a respin at release
-1.1's outline, pins and abstract with release 1.2's function in the RTL, synthesis that maps each
-unit on its own, and 69 groups of spare cells for metal-only changes. Run r23 rebuilt a clean
-clone with `make signoff SIGNOFF_ARGS=--record` and got `SIGNOFF PASS`, and the release run r24
-rebuilt a clean clone of the release commit with `make signoff` and got `SIGNOFF PASS` with and
-without `--release`, with every own check passing. Release 1.3 replaces release 1.2, which was
-not signed off, and carries its function. The list of open items, `tb/pending`, is empty.
+Release 1.3 is a respin at release 1.1's outline, pins and abstract with release 1.2's function
+in the RTL, synthesis that maps each unit on its own, and 69 groups of spare cells for metal-only
+changes. Its record run r23 rebuilt a clean clone of commit a33c396 and got `SIGNOFF PASS` with
+31 checks, and every own check of the project passed. Release 1.3 is the commit that adds r23's
+record, which changes no input of the flow, and its release run r24 is recorded below once it has
+run. Release 1.3 replaces release 1.2, which was not signed off, and carries its function. The
+list of open items, `tb/pending`, is empty. Release 1.1 (commit d3a8ff2) stays signed off.
 
 ## Release 1.3
 
-RELEASE_13_TEXT
+Release 1.3 rebuilds the macro from its RTL at release 1.1's outline, pins and abstract. It
+carries release 1.2's function in `rsd_input`, where the short-packet count is cleared whenever
+an answer takes it, and the bench run `short_count` and the fault `count_not_cleared` cover it.
+Each unit is synthesized in a Yosys run of its own, and 69 groups of spare cells are placed for
+metal-only changes after tape-out. The clock tree's slew limit is lower, and each SRAM clock
+has a delay stage, which keeps the skew with the SRAM clock pins within release 1.1's. The
+integration notes list the timing arcs that moved. The LEF that the flow builds is release
+1.1's, byte for byte.
+
+Synthesis per unit keeps each unit's netlist as it was when another unit changes. `make
+synth-compare` synthesizes a copy of the RTL with one gate changed inside `u_input` (an AND
+made an OR) and compares the two netlists unit by unit: `u_input` differs in 963 places, and no
+other unit and no cell of the top differs (run r23). Against the flat synthesis of the same RTL,
+the runs per unit give 130 fewer cells, 307 um2 more area and five flops more, which the flat run
+had removed across unit boundaries. The worst placed path had more slack, +0.280 ns against
++0.132 ns (r21 against r19), so the lost optimization cost no timing. Two flops exceeded the
+24-load rule after the change and were cloned in the RTL.
+
+The spare groups each hold an XNOR2, an XOR2, a NAND2, a NOR2, an OAI21, a MUX2, an INV, a BUF
+and a scan flop, with three tie cells, as the specification derives from the design's own cell
+mix. The 828 spare cells take 11,643 um2, 1.66% of the design's cell area, and no point of the
+standard-cell rows is more than 99.1 um from a group. They are placed before timing repair,
+held dont_touch through every later step, left out of the scan chains, and their flops are
+clocked from the tree. `runs/spares.png` and `runs/spares.txt` give their places. The
+floorplan check counts the groups, measures their spread, fails on a spare pin on a live net,
+and runs on the placed and the final database.
+
+| Figure | Release 1.1 (r15) | Release 1.3 (r23) | Target of 1.3 |
+|---|---|---|---|
+| Cells, buffers and ties aside (sign-off `logic_cells`) | 33,006 | 32,811 | at most 90,000 |
+| Cells synthesized, ties and buffers included | 38,585 | 38,408 | |
+| Spare cells, ties included | none | 828 in 69 groups, 11,643 um2 | at most 2% of the cell area |
+| Placed cells and cell area, spares included (sign-off) | 695,697 um2 | 45,155 cells, 711,459 um2 | |
+| Utilization, final, spares included | 56.8% | 57.7% | |
+| Setup slack, slow corner | +0.541 ns | +0.624 ns | at least 0 |
+| Hold slack, fast corner | +0.072 ns | +0.070 ns | at least 0 |
+| Worst stage, ring and Chien-Forney | 85.0% | 82.1% (Chien-Forney sum) | at most 90% |
+| Clock insertion delay, SRAM pins included | 1.697 ns | 1.730 ns | at most 1.731 ns (1.1 plus 2%) |
+| Clock skew, SRAM pins included | 0.358 ns | 0.350 ns | at most 0.365 ns (1.1 plus 2%) |
+| Clock slew, typical corner | 145.3 ps | 142.2 ps | at most 145.3 ps, aim 142.5 ps |
+| Power, sustained workload | 31.47 mW | 32.51 mW | at most 39 mW |
+| Clock power, sustained workload | 6.72 mW | 7.24 mW | at most 13 mW |
+| LEF | release 1.1's | byte for byte release 1.1's | equal |
+
+Power rose 1.0 mW and clock power 0.5 mW. The tree now holds 878 cells against 847, with the 69
+spare flops among its sinks and the lower slew limit; how the rise splits between these was not
+measured. Insertion delay is 1 ps inside its target.
+
 
 ## Release 1.2
 
@@ -82,43 +129,43 @@ check passed. `signoff run signoff/bluefish_rsd.toml --release` on the same buil
 
 ## Targets and results
 
-Figures are from run r15, the release run of release 1.1 (clean clone of commit d3a8ff2, `make
-signoff`), unless the row says otherwise. They equal those of the record run r14 (clean clone of
-commit d30ad39), whose final database r15 rebuilt byte for byte. Records of each run are in
-`runs/`.
+Figures are from run r23, the record run of release 1.3 (clean clone of commit a33c396, `make
+gds views`, then `make signoff SIGNOFF_ARGS=--record` in the same checkout, which rebuilt
+nothing), unless the row says otherwise. Records of each run are in `runs/`.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Decoded output bit-exact against the reference model | every frame | 11 of 11 bench runs pass, and 22 of 22 netlist simulations | r15 |
-| Sustained input rate (`bench_throughput_mbps`) | at least 384 Mb/s | 384.25 Mb/s | r15 |
-| Latency, last symbol in to first data symbol out | at most 720 cycles, constant | 704 on every frame | r15 |
-| Coverage of lines and branches | 90% | 100% and 99.5% | r15 |
-| Mutants caught | 85% of all, 70% in control | all: 100 %, 30 of 30 caught; control: 95 %, 19 of 20 caught, 2 set aside | r15 |
-| Cells, buffers and ties aside (locked ceiling) | 90,000 (60,000 planned) | 33,006 (38,585 synthesized, with about 5,100 tie cells) | r15 |
-| Die area (locked goal) | 1,715,000 to 1,726,000 um2 | 1,720,661 um2 (1649.28 x 1043.28 um) | r15 |
-| Setup at 6.94 ns, 0.21 ns uncertainty, 5% derate | slack at least 0 | +0.541 ns slow corner, routed | r15 |
-| Hold, every corner, 0.05 ns uncertainty | slack at least 0 | +0.072 ns fast corner | r15 |
-| Port budgets, 3.1 ns in and 2.8 ns out | met | met in both modes at every corner | r15 |
-| Clock insertion delay, SRAM clock pins included | 2.7 ns (2.4 ns budget) | 1.697 ns | r15 |
-| Clock skew, SRAM clock pins included | 0.6 ns (0.5 ns budget) | 0.358 ns (0.253 ns over registers alone, sign-off) | r15 |
-| Ring and Chien-Forney stages after routing, setup time counted | 90% of the period (87% aim) | 85.0% worst (Chien-Forney sum) | r15 |
-| Flop fanout after placement | 24 loads | 24 at most | r15 |
-| Starting utilization | 54% | 54.0% at the frozen outline, 55.4% placed | r15 |
-| Slew and capacitance | Liberty's limits | no pin over; clock slew 145.3 ps against 150 ps | r15 |
-| Static IR drop | 3% per rail | 0.06% (feed points as the integration notes assume) | r15 |
-| Clock power, sustained workload (`clock_power_mw`, goal from 1.1) | at most 13 mW | 6.72 mW | r15 |
-| Power, sustained workload (`power_mw`, goal from 1.1) | at most 39 mW | 31.47 mW | r15 |
-| DRC and LVS | clean | both clean, 0 router markers | r15 |
-| Scan shift and four-state checks | pass | eight chains shift 5,065 flops without a mismatch; no control output unknown after reset | r15 |
-| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 31 checks pass, the record check against r14 among them; with `--release`, SIGNOFF PASS | r15 |
+| Decoded output bit-exact against the reference model | every frame | 12 of 12 bench runs pass, and 24 of 24 netlist simulations | r23 |
+| Sustained input rate (`bench_throughput_mbps`) | at least 384 Mb/s | 384.25 Mb/s | r23 |
+| Latency, last symbol in to first data symbol out | at most 720 cycles, constant | 704 on every frame | r23 |
+| Coverage of lines and branches | 90% | 100% and 99.5% | r23 |
+| Mutants caught | 85% of all, 70% in control | all: 100 %, 30 of 30 caught; control: 95 %, 19 of 20 caught, 2 set aside | r23 |
+| Fault `count_not_cleared` (the count without its clear) | caught | fails bench run `short_count` | r23 |
+| Cells, buffers and ties aside (locked ceiling) | 90,000 (60,000 planned) | 32,811 (38,408 synthesized, with about 5,600 tie cells), and 828 spare cells apart | r23 |
+| Die area (locked goal) | 1,715,000 to 1,726,000 um2 | 1,720,661 um2 (1649.28 x 1043.28 um) | r23 |
+| Setup at 6.94 ns, 0.21 ns uncertainty, 5% derate | slack at least 0 | +0.624 ns slow corner, routed | r23 |
+| Hold, every corner, 0.05 ns uncertainty | slack at least 0 | +0.070 ns fast corner | r23 |
+| Port budgets, 3.1 ns in and 2.8 ns out | met | met in both modes at every corner | r23 |
+| Clock insertion delay, SRAM clock pins included | 2.7 ns (2.4 ns budget) | 1.730 ns | r23 |
+| Clock skew, SRAM clock pins included | 0.6 ns (0.5 ns budget) | 0.350 ns (0.335 ns over registers alone, sign-off) | r23 |
+| Ring and Chien-Forney stages after routing, setup time counted | 90% of the period (87% aim) | 82.1% worst (Chien-Forney sum) | r23 |
+| Flop fanout after placement | 24 loads | 24 at most | r23 |
+| Starting utilization | 54% | 54.1% at the frozen outline, 56.1% placed | r23 |
+| Slew and capacitance | Liberty's limits | no pin over; clock slew 142.2 ps against 150 ps | r23 |
+| Static IR drop | 3% per rail | 0.07% (feed points as the integration notes assume) | r23 |
+| Clock power, sustained workload (`clock_power_mw`, goal from 1.1) | at most 13 mW | 7.24 mW | r23 |
+| Power, sustained workload (`power_mw`, goal from 1.1) | at most 39 mW | 32.51 mW | r23 |
+| DRC and LVS | clean | both clean, 0 router markers | r23 |
+| Scan shift and four-state checks | pass | eight chains shift 5,072 flops without a mismatch, 69 spare flops left out; no control output unknown after reset | r23 |
+| Spare groups (own floorplan check, final database) | spread about 100 um, at most 2% of the cell area, no pin on a live net | 69 groups, 99.1 um, 1.66%, no pin on a live net | r23 |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 31 checks pass, with `--record` | r23 |
 
-Sign-off's notes say what its checks leave out, and the logs of r14 and r15 print them. The
-equivalence check compares the RTL and the final netlist with `scan_en` and `scan_mode` at 0 only,
-and it is not a full proof: 29 of 16,412 compare points, among them `u_chien_forney.sum_numerator`
-and the exit stop degrees (`exit_stop_degree`), rest on 20,000 random cycles. DRC does not check
-density, and the release run left out the kit's extra DRC rules, as sign-off does on a release of
-over 10,000 cells. The SRAMs are black boxes in DRC and LVS, which check the kit's macros only at
-their boundary.
+Sign-off's notes say what its checks leave out, and the log of r23 prints them. The equivalence
+check compares the RTL and the final netlist with `scan_en` and `scan_mode` at 0 only, and it is
+not a full proof: 32 of 16,430 compare points, among them the exit stop degrees
+(`exit_stop_degree`) and `u_chien_forney.decide_stop`, rest on 20,000 random cycles. DRC does
+not check density. The SRAMs are black boxes in DRC and LVS, which check the kit's macros only
+at their boundary.
 
 ## RTL freeze
 
@@ -149,7 +196,7 @@ and its self-checks, the full RTL of every unit, the self-checking testbench wit
 the constraints of both modes, and the flow from synthesis to GDS with scan stitching, a clock tree
 built level by level and sized to its loads, routing with a parasitic estimate fitted to the
 sign-off extraction, an ECO stage that repairs the routed database, the hand-off views and `make
-signoff`. In r14 and r15 every sign-off check and every own check passed.
+signoff`. In r23 every sign-off check and every own check passed.
 
 Open, or weak:
 
@@ -159,6 +206,14 @@ Open, or weak:
 - The spare cell check on the final database fails once an ECO connects a spare. An ECO must give
   the check the names of the spares that it uses, which no script does yet.
 - The spare cells were placed and checked, but no metal-only ECO has used them yet.
+- The worst setup path is again an output path of release 1.1's kind, from
+  `u_output.lane[0]_reg` (a low position bit) through a `sg13g2_nand3_1` that drives 70 fF at
+  0.96 ns of slew to `m_axis_tdata[5]_reg` at the east edge, +0.624 ns at the slow corner. Its
+  cause, the output unit's logic placed some 400 um from the output registers held at their pins,
+  was not fixed in release 1.3.
+- The clock insertion delay, 1.730 ns, is 1 ps inside release 1.1's figure plus 2%. The later
+  SRAM clocks of the delay stage set it no later, but the latest registers sit 0.155 ns after the
+  mean.
 - The reset synchronizer's own group is clocked 0.155 ns ahead of the register mean at the slow
   corner (sign-off's port skew), because the smallest sizes cannot delay its light load further.
   The skew with the SRAM clock pins, 0.358 ns, stays 0.142 ns under its 0.5 ns budget.
