@@ -89,3 +89,5 @@ Records
   views.
 * ``r23_record_1_3.rst``: the record run of release 1.3 from a clean clone of commit a33c396:
   ``SIGNOFF PASS`` with 31 checks, every own check passing.
+* ``r24_release_1_3.rst``: the release run of commit 9de2a58, equal to r23, with the record, the
+  rebuilt views and the release bars passing.

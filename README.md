@@ -9,13 +9,16 @@ modified-Euclidean cells. The macro holds five single-port SRAMs.
 
 ![Routed macro, run r23](runs/routed.png)
 
-Release 1.3 is a respin at release 1.1's outline, pins and abstract with release 1.2's function
-in the RTL, synthesis that maps each unit on its own, and 69 groups of spare cells for metal-only
-changes. Its record run r23 rebuilt a clean clone of commit a33c396 and got `SIGNOFF PASS` with
-31 checks, and every own check of the project passed. Release 1.3 is the commit that adds r23's
-record, which changes no input of the flow, and its release run r24 is recorded below once it has
-run. Release 1.3 replaces release 1.2, which was not signed off, and carries its function. The
-list of open items, `tb/pending`, is empty. Release 1.1 (commit d3a8ff2) stays signed off.
+The macro is **signed off** as release 1.3, commit 9de2a58. Release 1.3 is a respin at release
+1.1's outline, pins and abstract with release 1.2's function in the RTL, synthesis that maps each
+unit on its own, and 69 groups of spare cells for metal-only changes. Its record run r23 rebuilt
+a clean clone of commit a33c396 and got `SIGNOFF PASS` with 31 checks. The release run r24
+rebuilt a clean clone of the same flow, updated to the release commit 9de2a58, which adds r23's
+record and changes no input of the flow, and got `SIGNOFF PASS` from `make signoff` and from
+`signoff run --release` with 32 checks, the record check among them, and a final database byte
+for byte r23's. Every own check passed in both runs. Release 1.3 replaces release 1.2, which was
+not signed off, and carries its function. The list of open items, `tb/pending`, is empty.
+Release 1.1 is commit d3a8ff2.
 
 ## Release 1.3
 
@@ -131,7 +134,8 @@ check passed. `signoff run signoff/bluefish_rsd.toml --release` on the same buil
 
 Figures are from run r23, the record run of release 1.3 (clean clone of commit a33c396, `make
 gds views`, then `make signoff SIGNOFF_ARGS=--record` in the same checkout, which rebuilt
-nothing), unless the row says otherwise. Records of each run are in `runs/`.
+nothing), unless the row says otherwise. The release run r24 of commit 9de2a58 rebuilt the same
+final database byte for byte and gave the same figures. Records of each run are in `runs/`.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -158,7 +162,7 @@ nothing), unless the row says otherwise. Records of each run are in `runs/`.
 | DRC and LVS | clean | both clean, 0 router markers | r23 |
 | Scan shift and four-state checks | pass | eight chains shift 5,072 flops without a mismatch, 69 spare flops left out; no control output unknown after reset | r23 |
 | Spare groups (own floorplan check, final database) | spread about 100 um, at most 2% of the cell area, no pin on a live net | 69 groups, 99.1 um, 1.66%, no pin on a live net | r23 |
-| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 31 checks pass, with `--record` | r23 |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 31 checks pass, with `--record` (r23); 32 checks pass, the record check against r23 among them, and with `--release` SIGNOFF PASS (r24) | r23, r24 |
 
 Sign-off's notes say what its checks leave out, and the log of r23 prints them. The equivalence
 check compares the RTL and the final netlist with `scan_en` and `scan_mode` at 0 only, and it is
