@@ -258,7 +258,8 @@ Changes since release 1.1
 -------------------------
 
 Release 1.2 changes what answer beat 1 reports. Release 1.3 carries the same function in its
-RTL and replaces release 1.2. Release 1.1 (commit d3a8ff2) counted the short
+RTL and replaces release 1.2. The files that this section names are those of release 1.2's
+commit, 632e57d. Release 1.1 (commit d3a8ff2) counted the short
 packets from reset and held the count at 255, so after 255 short packets in a pass every answer
 read 255 until the macro was reset. Release 1.2 clears the count whenever an answer takes it,
 whether the configuration value is accepted or refused, so each answer reports the short packets
