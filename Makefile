@@ -40,15 +40,20 @@ function:
 # everything CI runs
 ci-function: model cases-check function
 
-ci: ci-function ci-flow
+ci: ci-function ci-eco ci-flow
 
 include flow/flow.mk
 include flow/views.mk
 include flow/rc.mk
 include scripts/checks.mk
+include flow/trial_flag.mk
 
-# The whole flow, the sign-off run and the own checks
-signoff: signoff-base
+# The whole flow, the sign-off runs and the own checks, release 1.3 and then its ECO
+signoff:
+	status=0; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) signoff-base || status=1; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco-signoff || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

@@ -62,17 +62,17 @@ The macro runs the trials below the frame's trial count, and trial k erases the 
 symbols. The lowest successful trial corrects the frame. If no trial succeeds, the frame is failed
 and its data beats carry the received symbols unchanged.
 
-==============  =====  ============================================
+==============  =====  ==============================================================
 Beat            Bits   Field
-==============  =====  ============================================
+==============  =====  ==============================================================
 status beat 0   7      failed (no trial succeeded)
 status beat 0   6      TLAST was missing on the 255th data beat
 status beat 0   5      spacing flag
 status beat 0   4:0    errors
 status beat 1   7:6    trial
-status beat 1   5      0
+status beat 1   5      trial count changed (from release 1.4, 0 in release 1.3 and earlier)
 status beat 1   4:0    erasures
-==============  =====  ============================================
+==============  =====  ==============================================================
 
 ==================  =====================  ==========  ===============================
 Outcome             Errors                 Erasures    Trial
@@ -83,6 +83,14 @@ failed              0                      0           frame's trial count - 1
 
 Erasures counts the erased positions whether or not they were in error, and errors counts the
 other corrected positions. Here deg sigma is the degree of the winning trial's errata locator.
+
+From release 1.4, status beat 1 bit 5 is 1 when the frame's trial count differs from the trial
+count of the previous frame result, and 0 otherwise. The frame's trial count is the count that the
+frame took at its first beat, not the trial in bits 7:6. For the first frame result after a reset,
+the comparison is with 4, the trial count after reset. A refused configuration value, or a
+configuration packet that repeats the count in effect, therefore sets no flag. A frame already in
+progress keeps its count, so the flag appears on the first frame that took the new count. In
+release 1.3 and earlier, bit 5 is always 0.
 
 Configuration
 -------------
@@ -202,6 +210,7 @@ Item                                 In and after reset
 frames in flight and their results   lost
 queued answers                       lost
 trial count                          4
+previous trial count                 4, from release 1.4
 short-packet count, spacing flag     0
 data and configuration packets       the next beat of each kind is a first beat
 ===================================  ==================================================
@@ -237,6 +246,8 @@ short-packet count     0 to 255      0            one up per short packet up to 
                                                   answer takes it
 spacing flag           0 or 1        0            set by a discarded data beat,      status beat 0 bit 5
                                                   cleared when reported
+previous trial count   1 to 4        4            each frame result, to the trial    status beat 1 bit 5,
+                                                  count that its frame took          from release 1.4
 data beat count        0 to 254      0            one up per kept data beat, back    position of the next
                                                   to 0 after the 255th beat or a     data beat
                                                   TLAST

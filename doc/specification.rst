@@ -539,6 +539,63 @@ net other than its group's tie nets, if a spare output is connected, or if a spa
 scan chain. The spare flops' clock pins are the one exception, on the clock tree. The check
 runs on the placed and on the final database.
 
+Trial-count change flag (release 1.4)
+-------------------------------------
+
+From release 1.4, status beat 1 bit 5 flags a frame whose trial count differs from the count of
+the previous frame result, or from 4 for the first result after a reset. The interface document
+gives the rule. The change is made after release 1.3's base layers, so it is an ECO in the metal
+and via layers alone, on release 1.3's final database. Release 1.3's RTL and flow stay as they
+are, and the RTL change is a patch that the build applies to a copy.
+
+In the RTL the sequencer holds the trial count of the last decided frame in three registers,
+``previous_trials_offset``, loaded at the decision and cleared by the unit reset. Bit 2 is held
+inverted, so that 0 stands for the count of 4 after reset, and each register then clears to 0.
+The flag is loaded with the rest of ``output_status1`` at the decision, so a frame that closes
+between a decision and its output burst cannot change it. Release 1.3 drives
+``output_status1[5]`` from a tie cell into the output unit's ``status_beat1[5]`` register, which
+synthesis per unit kept as a flop, so the output unit needs no change.
+
+The ECO maps the new logic by hand onto four spare groups, 16 logic cells and 4 flops:
+
+==========================  ===================================================================
+Function                    Spare cells
+==========================  ===================================================================
+count bit 0 and 1 held      flop, D = NOR(reset, NOT(decide ? count : held)), with MUX2, INV, NOR2
+count bit 2 held inverted   flop, D = NOR(reset, decide ? count : NOT held), with INV, MUX2, NOR2
+compare                     one XOR2 per bit, count against held value
+flag                        NAND2(NOR2(XOR 0, XOR 1), XOR 2), since bit 2 is held inverted
+status bit 5                flop, D = decide ? flag : itself, with MUX2, drives ``output_status1[5]``
+reset copy                  BUF on the sequencer's ``unit_rst``, for the three NOR2 cells
+==========================  ===================================================================
+
+The stage finds each joined net by query: the trial count as the outputs of the
+``decode_trials`` registers, the decision as the select of the mux that loads
+``output_frame_number[2]`` from ``decode_number``, traced back through buffers, the reset as the
+output of ``u_sequencer.unit_rst_reg``, and the status input as the tie cell's net. It takes the
+four free groups nearest the centre of that logic and gives the status flop the group nearest the
+output unit's status mux. Every net keeps at most 8 loads, the Liberty limit. The tie cell that
+drove bit 5 stays in place on a net of its own.
+
+The router of a new session would route all 199 clock nets of the double-spacing rule again. The
+stage therefore takes the rule off them, routes the changed nets under the rule so that they keep
+the clock nets' spacing, and puts the start wires of every clock net back where the router left
+their geometry unchanged. No cell is added, removed, moved or resized, fill included, and the
+stage fails on any change of a cell, on a router marker or on an antenna violation. The LEF is
+release 1.3's.
+
+The used flops stay on the clock leaves where release 1.3 hung them, and they stay out of the scan
+chains. A chain change by metal would change the chain lengths and the shift patterns of release
+1.3, while the four registers hold only the status flag's history. The scan shift check runs on
+the ECO's netlist and covers the eight chains as they stand. The stage writes the list of used
+spares, and the spare check on the final database lets a listed spare sit on live nets and fails
+on any other.
+
+The new paths start at the ``decode_trials`` registers and the decision and end at the four new
+flops, and the status flop feeds only the output unit's status mux. None of them is on the worst
+setup path of release 1.3, which ends at ``m_axis_tdata[5]_reg`` from the output unit's lane
+registers.
+
 Sizes and margins
 -----------------
 

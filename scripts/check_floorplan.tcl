@@ -508,14 +508,42 @@ if {![file readable $database]} {
   check "spare area" [expr {$share <= $spare_share}] \
     [format "%.0f um2, %.2f%% of %.0f um2 of design cells (limit %.1f%%)" $spare_area $share $design_area $spare_share]
 
+  # Read the spares that an ECO used
+  # A listed spare may sit on live nets. Each listed name must be a spare cell of the design.
+  set listed {}
+  set listed_groups {}
+  if {[info exists ::env(CHECK_USED_SPARES)] && $::env(CHECK_USED_SPARES) ne ""} {
+    set list_file $::env(CHECK_USED_SPARES)
+    if {![file readable $list_file]} {
+      result FAIL "used spares" "$list_file is missing"
+    } else {
+      set unknown {}
+      foreach line [lrange [split [string trim [exec cat $list_file]] "\n"] 1 end] {
+        set name [lindex $line 0]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || ![regexp {^spare_(\d+)_} $name -> group]} {
+          lappend unknown $name
+          continue
+        }
+        dict set listed $name 1
+        dict set listed_groups $group 1
+      }
+      check "used spares" [expr {[llength $unknown] == 0 && [dict size $listed] > 0}] \
+        [expr {[llength $unknown] ? "[llength $unknown] listed name(s) not spare cells: [join [lrange $unknown 0 2] {, }]" :
+          "[dict size $listed] spare cells in [dict size $listed_groups] groups listed in $list_file"}]
+    }
+  }
+
   # Spare pins off the live nets
   # An input must sit on a net that only a spare tie drives and only spare pins load, an
-  # output must be open. The flop clock is the one exception: it sits on the clock.
+  # output must be open. The flop clock is the one exception: it sits on the clock. A tie may
+  # be left without loads in a group whose cells an ECO used.
   set live {}
   set clocked 0
   set ties_checked 0
   dict for {group insts} $spares {
     foreach inst $insts {
+      if {[dict exists $listed [$inst getName]]} continue
       set tie [string match sg13g2_tie* [[$inst getMaster] getName]]
       foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
@@ -568,7 +596,7 @@ if {![file readable $database]} {
         }
         if {$tie} {
           incr ties_checked
-          if {$loads == 0 || $loads > $tie_loads} {
+          if {($loads == 0 && ![dict exists $listed_groups $group]) || $loads > $tie_loads} {
             lappend live "$pin drives $loads spare pins (1 to $tie_loads)"
           }
           if {![$net isDoNotTouch]} {
@@ -581,7 +609,7 @@ if {![file readable $database]} {
   set live [lsort -unique $live]
   check "spare pins off live nets" [expr {[llength $live] == 0 && $group_count > 0}] \
     [expr {[llength $live] ? "[llength $live] problem(s): [join [lrange $live 0 2] {; }]" :
-      "inputs on $ties_checked spare ties of at most $tie_loads loads, outputs open; exception: $clocked spare flop clocks on the clock"}]
+      "inputs on $ties_checked spare ties of at most $tie_loads loads, outputs open; exception: $clocked spare flop clocks on the clock, [dict size $listed] listed spares in use"}]
 
   # Spare flops off the scan chains
   set chained {}
@@ -590,7 +618,8 @@ if {![file readable $database]} {
     foreach inst $insts {
       if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
       incr spare_flop_count
-      foreach pin {SCD SCE Q} {
+      set pins [expr {[dict exists $listed [$inst getName]] ? {SCD SCE} : {SCD SCE Q}}]
+      foreach pin $pins {
         set net [[$inst findITerm $pin] getNet]
         if {$net eq "NULL"} continue
         foreach other [$net getITerms] {

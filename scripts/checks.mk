@@ -112,10 +112,12 @@ spares-map: $(BUILD_DIR)/3_place.odb
 	  -rd png_file=$(REPORT_DIR)/spares.png
 
 # Check the floorplan and the spare groups again on the final database
+# USED_SPARES names the list of spares that an ECO connected, which may sit on live nets.
 FINAL_ODB ?= $(BUILD_DIR)/6_final.odb
+USED_SPARES ?=
 check-spares: $(FINAL_ODB)
-	CHECK_ODB=$(FINAL_ODB) CHECK_REPORT=$(REPORT_DIR)/check_spares.txt $(CHECK_RUN) -log $(LOG_DIR)/check_spares.log \
-	  scripts/check_floorplan.tcl
+	CHECK_ODB=$(FINAL_ODB) CHECK_USED_SPARES=$(USED_SPARES) CHECK_REPORT=$(REPORT_DIR)/check_spares.txt \
+	  $(CHECK_RUN) -log $(LOG_DIR)/check_spares.log scripts/check_floorplan.tcl
 
 check-spares-self-test: check-floorplan-self-test
 
