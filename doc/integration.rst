@@ -44,7 +44,8 @@ Views
 ``6_final.odb``, and ``make gds`` writes the layout. The targets ``lef``, ``liberty``,
 ``netlist``, ``spef``, ``sdc`` and ``view-reports`` write one kind each. ``VIEW_SOURCE`` names
 another database of the flow (``3_place``, for example) when you need early views, whose parasitics
-are then estimated from the placement. Early views contain no check reports.
+are then estimated from the placement. Early views contain no check reports. ``make eco-views`` writes the views of the release 1.4 ECO
+into ``build/bluefish_rsd_eco/views/`` from its final database ``7_final.odb``.
 
 =================  ===================================  ============================================
 View               File                                 Contents
@@ -222,6 +223,26 @@ Note these limits of the views:
   metal of the macro's own wires from the pin to those cells.
 * No timing view has arcs for ``scan_en`` or ``scan_mode``, so the change between shift and
   capture can only be timed flat.
+
+Changes since release 1.3
+-------------------------
+
+Release 1.4 sets status beat 1 bit 5 when a frame's trial count differs from the count of the
+previous frame result. The interface document gives the rule. The change is an ECO in the metal
+and via layers of release 1.3, which joins 20 spare cells in four spare groups and adds, removes
+or moves no cell. For an integrator the changes are these:
+
+* The abstract is release 1.3's, byte for byte, so the chip keeps its LEF.
+* The base layers are release 1.3's. The metal and via layers differ in the wires of the changed
+  nets and of the few nets that the router moved beside them.
+* The GDS, the netlist and the four timing views are new. ``make signoff`` writes them into
+  ``build/bluefish_rsd_eco/``, and the timing views are committed as
+  ``views/bluefish_rsd_eco_*.lib``. As ``scripts/compare_liberty.py`` reports them, no table value of
+  any arc moved by more than 0.001 ns against release 1.3's views. The largest changes are
+  0.0008 ns, on the ``scan_in`` setup and hold and the ``scan_out`` clock to output at the slow
+  corner, and 0.0002 ns on the ``m_axis_*`` clock to output.
+* Latency, throughput, constraints, pins, the supply feed points and the scan chains are those of
+  release 1.3. The four new registers are not in the scan chains.
 
 Changes since release 1.2
 -------------------------

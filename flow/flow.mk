@@ -111,7 +111,7 @@ $(STAMP_DIR)/place.sum: $(BUILD_DIR)/2_2_pdn.odb
 $(BUILD_DIR)/3_place.odb: $(STAMP_DIR)/place.sum
 	$(OPENROAD_RUN) -log $(LOG_DIR)/3_place.log flow/place.tcl
 
-$(REPORT_DIR)/3_place.png: $(BUILD_DIR)/3_place.odb flow/image.py
+$(REPORT_DIR)/3_place.png: $(BUILD_DIR)/3_place.odb flow/image.py flow/layout_view.py
 	$(KLAYOUT) -zz -r flow/image.py -rd def_file=$(BUILD_DIR)/3_place.def -rd png_file=$@
 
 place: $(BUILD_DIR)/3_place.odb $(REPORT_DIR)/3_place.png
@@ -176,7 +176,7 @@ $(STAMP_DIR)/gds.sum: $(BUILD_DIR)/6_final.odb
 $(BUILD_DIR)/6_final.gds: $(STAMP_DIR)/gds.sum
 	$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(BUILD_DIR)/6_final.def -rd gds_file=$@ 2>&1 | tee $(LOG_DIR)/6_gds.log
 
-$(REPORT_DIR)/6_final.png: $(BUILD_DIR)/6_final.gds flow/image.py
+$(REPORT_DIR)/6_final.png: $(BUILD_DIR)/6_final.gds flow/image.py flow/layout_view.py
 	$(KLAYOUT) -zz -r flow/image.py -rd def_file=$(BUILD_DIR)/6_final.def -rd png_file=$@
 
 final: $(BUILD_DIR)/6_final.odb

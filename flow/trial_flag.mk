@@ -82,7 +82,7 @@ $(STAMP_DIR)/eco_gds.sum: $(ECO_DIR)/7_final.odb
 $(ECO_DIR)/7_final.gds: $(STAMP_DIR)/eco_gds.sum
 	$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(ECO_DIR)/7_final.def -rd gds_file=$@ 2>&1 | tee $(ECO_DIR)/logs/7_gds.log
 
-$(ECO_DIR)/reports/7_final.png: $(ECO_DIR)/7_final.gds flow/image.py
+$(ECO_DIR)/reports/7_final.png: $(ECO_DIR)/7_final.gds flow/image.py flow/layout_view.py
 	$(KLAYOUT) -zz -r flow/image.py -rd def_file=$(ECO_DIR)/7_final.def -rd png_file=$@
 
 eco-final: $(ECO_DIR)/7_final.gds $(ECO_DIR)/reports/7_final.png
@@ -117,7 +117,7 @@ $(ECO_DIR)/reports/7_eco_timing_after.txt: $(STAMP_DIR)/eco_report.sum
 eco-report: $(ECO_DIR)/reports/7_eco_timing_after.txt
 
 # Close-up picture of the used spares and the wires of the changed nets
-$(ECO_DIR)/reports/7_eco_closeup.png: $(ECO_DIR)/7_final.gds flow/eco_closeup.py
+$(ECO_DIR)/reports/7_eco_closeup.png: $(ECO_DIR)/7_final.gds flow/eco_closeup.py flow/layout_view.py
 	$(KLAYOUT) -zz -r flow/eco_closeup.py -rd def_file=$(ECO_DIR)/7_final.def \
 	  -rd used_file=$(ECO_DIR)/reports/eco_spares_used.txt -rd nets_file=$(ECO_DIR)/reports/eco_nets_released.txt -rd png_file=$@
 
@@ -128,7 +128,13 @@ eco-signoff-run:
 
 # Own checks on the ECO's layout, the spare check with the list of used spares
 ECO_USED = $(ECO_DIR)/reports/eco_spares_used.txt
-eco-own-checks:
+
+# The floorplan is release 1.3's, and so is its report
+$(ECO_DIR)/reports/2_floorplan.txt: $(REPORT_DIR)/2_floorplan.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+eco-own-checks: $(ECO_DIR)/reports/2_floorplan.txt
 	$(ECO_MAKE) -k own-checks clock-power SCAN_NETLIST=$(ECO_DIR)/7_final.v \
 	  XPROP_NETLISTS="$(ECO_DIR)/1_synth.v $(ECO_DIR)/7_final.v" TIMING_ODB=$(ECO_DIR)/7_final.odb \
 	  TIMING_SPEF=$(ECO_DIR)/views/$(DESIGN)_slow.spef PLACED_ODB=$(ECO_DIR)/7_final.odb FINAL_ODB=$(ECO_DIR)/7_final.odb \

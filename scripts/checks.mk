@@ -106,7 +106,7 @@ check-floorplan-self-test: $(PLACED_ODB)
 # Map the spare groups of the placed design: the list that placement wrote and a picture of the layout
 # with the spare cells in red and a circle of 100 um round each group
 SPARES_DEF ?= $(BUILD_DIR)/3_place.def
-spares-map: $(BUILD_DIR)/3_place.odb
+spares-map: $(BUILD_DIR)/3_place.odb flow/layout_view.py
 	test -s $(REPORT_DIR)/spares.txt
 	$(KLAYOUT) -zz -r scripts/spares_map.py -rd def_file=$(SPARES_DEF) -rd spares_file=$(REPORT_DIR)/spares.txt \
 	  -rd png_file=$(REPORT_DIR)/spares.png

@@ -1,10 +1,13 @@
 # Spare cell map
 
 import math
-import os
 import re
+import sys
 
 import pya
+
+sys.path.insert(0, "flow")
+import layout_view
 
 # Read the group centres
 centres = []
@@ -18,23 +21,7 @@ if not centres:
 print("spares_map: %d groups in %s" % (len(centres), spares_file))
 
 # Read the DEF with the kit's abstracts and the instance names
-kit = os.environ["PDK_ROOT"] + "/ihp-sg13g2/libs.ref"
-options = pya.LoadLayoutOptions()
-config = options.lefdef_config
-config.lef_files = [kit + "/sg13g2_stdcell/lef/sg13g2_tech.lef", kit + "/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
-config.lef_files += [kit + "/sg13g2_sram/lef/" + macro + ".lef" for macro in os.environ["MACROS"].split()]
-config.read_lef_with_def = False
-config.macro_resolution_mode = 1
-config.produce_cell_outlines = True
-config.cell_outline_layer = "OUTLINE"
-config.instance_property_name = "name"
-
-view = pya.LayoutView()
-view.load_layout(def_file, options, True)
-view.set_config("text-visible", "false")
-view.set_config("ghost-cells-visible", "false")
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
+view = layout_view.load(def_file, names=True)
 layout = view.cellview(0).layout()
 top = view.cellview(0).cell
 dbu = layout.dbu
@@ -65,21 +52,7 @@ shown = [
     ("REACH", 0x30a030, 0),
     ("SPARE", 0xe02020, 0),
 ]
-view.clear_layers()
-for name, color, pattern in shown:
-    for index in layout.layer_indexes():
-        info = layout.get_info(index)
-        if info.name == name:
-            node = pya.LayerPropertiesNode()
-            node.source = "%d/%d@1" % (info.layer, info.datatype)
-            node.fill_color = color
-            node.frame_color = color
-            node.dither_pattern = pattern
-            view.insert_layer(view.end_layers(), node)
+layout_view.show(view, shown)
 
 # Write the picture
-view.max_hier()
-view.zoom_fit()
-width = int(globals().get("image_width", "1600"))
-view.save_image(png_file, width, width * 5 // 8)
-print("Wrote " + png_file)
+layout_view.save(view, png_file, int(globals().get("image_width", "1600")))
