@@ -8,7 +8,8 @@ seven rows, and a fourth, of the scripted clock tree of release 1.1, gave the ne
 review, of the interface text of the short-packet count change of release 1.2, gave the next
 four. It found faults in the wording only, and the table gives each with the wording that replaced
 it. A sixth review, of the synthesis per unit, the spare cells and the SRAM clock's delay stage of
-release 1.3, gave the last eight.
+release 1.3, gave the next eight. A seventh review, of the trial-count change flag of release 1.4
+and the plan of its metal-only ECO, gave the last four.
 Every case was fixed in the specification or answered in the table. Bench runs are named by their
 ``+test`` name, and flow runs by their row in the table of runs.
 
@@ -226,9 +227,9 @@ Every case was fixed in the specification or answered in the table. Bench runs a
    * - The floorplan check fails on the final database once an ECO connects a spare, so an ECO's
        own checks could never pass.
      - serious
-     - Not fixed in release 1.3, which uses no spare. The README lists it. An ECO must give the
-       check the names of the spares that it uses.
-     - none yet
+     - Not fixed in release 1.3, which uses no spare. From release 1.4 the ECO stage writes the
+       list of the spares that it uses, and the check lets a listed spare sit on live nets.
+     - own checks of r26, and the self-test with one used spare left off the list
    * - A metal-only ECO edits the routed database, where unchanged units already differ from their
        synthesized netlists, so a gate-for-gate comparison of unchanged units does not hold.
      - minor
@@ -243,3 +244,37 @@ Every case was fixed in the specification or answered in the table. Bench runs a
        corner on placement parasitics. Hold at the SRAM inputs is timed by sign-off at every
        corner.
      - sign-off hold of r23
+   * - The four new flops stay out of the scan chains and cannot be loaded by shift. A release 1.3
+       capture pattern then reads X or 1 from ``u_output.status_beat1[5]_reg`` where it expects
+       0, and the 20 new cells get no stuck-at coverage, while the plan's reason spoke of the
+       shift patterns only.
+     - serious
+     - The chains stay as they are. The specification and the integration notes now say that
+       capture patterns must be generated again with the four flops as non-scan flops and the
+       capture into ``status_beat1[5]_reg`` masked, and that scan gives the new cells no
+       coverage. The README lists the loss.
+     - trial_flag, and the gate simulation of the ECO's netlist in r27
+   * - The plan said that the changed nets keep the clock nets' spacing, but in the ECO's layout
+       two clock nets of the rule and two clock leaf nets have new geometry, and 13 new
+       neighbours sit 220 to 290 nm from a rule net (``u_sequencer._137_`` 220 nm from
+       ``clock_trunk_3_net``), against the rule's 420 nm.
+     - minor
+     - Not fixed. The text now says that the rule is not held exactly and that no check measures
+       it, as in release 1.3, whose layout has 201 such neighbours. The clock arrivals moved by
+       at most 2.2 ps. The README lists it.
+     - clock check of r26 (insertion 1.730 ns, skew 0.350 ns, as release 1.3)
+   * - The ECO's limits on insertion, skew and slew could not be checked from the documents,
+       because no record gave them measured as release 1.3's were.
+     - minor
+     - The run records give the own clock check of the ECO's final database, which measures them
+       over the register and SRAM clock pins as for release 1.3, and sign-off's clock slew.
+     - clock check and sign-off clocks of r26 and r27
+   * - The wording "the flag appears on the first frame that took the new count" fails when a short
+       packet takes the new count first, since it gives no result. The plan also said that the
+       status flop feeds only the status mux (it also feeds its own hold mux) and that the four
+       registers hold only the flag's history (three hold the previous count).
+     - minor
+     - The interface document now says "the first frame result that took the new count" and that
+       a short packet gives no result. The specification's sentences are corrected. trial_flag
+       gained a scenario with a short packet after a change.
+     - trial_flag

@@ -205,8 +205,10 @@ Bluefish-RSD interface, section Reset.
 Scan
 ----
 
-The scan ports are on the south edge. The flow stitches every flop into eight chains of 633 or 634
-flops, from ``scan_in[i]`` to ``scan_out[i]``. Shift runs at up to 25 MHz with 40% of the period on
+The scan ports are on the south edge. The flow stitches every flop of the design into eight
+chains of 633 or 634 flops, from ``scan_in[i]`` to ``scan_out[i]``. The spare flops stay out of
+the chains, and so do the four that release 1.4 uses. From release 1.4, mask captures into
+``u_output.status_beat1[5]_reg``, whose data comes from a flop outside the chains. Shift runs at up to 25 MHz with 40% of the period on
 each side for the tester, as ``bluefish_rsd_shift.sdc`` states. During shift, hold ``scan_en`` and
 ``scan_mode`` high. ``scan_mode`` also bypasses the reset synchronizer, and the tester then drives
 the internal reset through ``rst_n``. In functional operation, tie ``scan_en`` and ``scan_mode``
@@ -242,7 +244,8 @@ or moves no cell. For an integrator the changes are these:
   0.0008 ns, on the ``scan_in`` setup and hold and the ``scan_out`` clock to output at the slow
   corner, and 0.0002 ns on the ``m_axis_*`` clock to output.
 * Latency, throughput, constraints, pins, the supply feed points and the scan chains are those of
-  release 1.3. The four new registers are not in the scan chains.
+  release 1.3. The four new registers are not in the scan chains, so capture patterns must be
+  generated again with ``u_output.status_beat1[5]_reg`` masked, as the section on scan says.
 
 Changes since release 1.2
 -------------------------

@@ -89,8 +89,9 @@ count of the previous frame result, and 0 otherwise. The frame's trial count is 
 frame took at its first beat, not the trial in bits 7:6. For the first frame result after a reset,
 the comparison is with 4, the trial count after reset. A refused configuration value, or a
 configuration packet that repeats the count in effect, therefore sets no flag. A frame already in
-progress keeps its count, so the flag appears on the first frame that took the new count. In
-release 1.3 and earlier, bit 5 is always 0.
+progress keeps its count, so the flag appears on the first frame result that took the new count.
+A short packet that takes the new count gives no result, so the flag waits for the next full
+frame. In release 1.3 and earlier, bit 5 is always 0.
 
 Configuration
 -------------

@@ -10,11 +10,39 @@ Every run named here has its own record beside the run table.
 =======  ========  ===============  ==========  ===========
 Release  Commit    Sign-off         Record run  Release run
 =======  ========  ===============  ==========  ===========
+1.4      to come   record passed    r27         r28
 1.3      9de2a58   signed off       r23         r24
 1.2      632e57d   not signed off   r17         r18
 1.1      d3a8ff2   signed off       r14         r15
 1.0      b55cc53   signed off       r11         r12
 =======  ========  ===============  ==========  ===========
+
+Release 1.4
+-----------
+
+Release 1.4 sets status beat 1 bit 5 when a frame's trial count differs from the count of the
+previous frame result, or from 4 for the first result after a reset. The interface document gives
+the rule. The change is a metal-only ECO on release 1.3's final database: it joins 20 spare cells
+of four spare groups (4 flops, 4 MUX2, 4 NOR2, 3 XOR2, 3 INV, 1 NAND2 and 1 BUF) and adds,
+removes, moves or resizes no cell. The specification's section "Trial-count change flag (release
+1.4)" gives the gate mapping and the routing, and the integration notes, section "Changes since
+release 1.3", what changed for an integrator. The LEF is release 1.3's byte for byte, and no arc
+of the rebuilt timing views moved by 0.001 ns.
+
+Release 1.3's RTL, tests and flow stay as they are, so a checkout of the release commit rebuilds
+release 1.3's database byte for byte, and the ECO's RTL, model and case generator changes are the
+patches in ``eco/``. The ECO has its own sign-off configuration, ``signoff/bluefish_rsd_eco.toml``,
+whose ``[frozen]`` table keeps the base layers, the clock tree, the ports, pins, pin order and
+outline, with goals of no cell added, removed, moved or resized and at most 100 nets rerouted.
+The bench run ``trial_flag`` covers the rule, and the faults ``eco_flag_stuck_low`` (release 1.3's
+sequencer) and ``eco_flag_wrong_frame`` fail it. Run r25 gives the routing trials, and r26 the
+first sign-off on a working build.
+
+Record run r27 rebuilt a clean clone of commit 54c9c19 with ``make signoff SIGNOFF_ARGS=--record``
+and got ``SIGNOFF PASS`` for release 1.3 with 31 checks and for the ECO with 32, and every own
+check passed. Release 1.3's final database is byte for byte r24's, and the ECO's r26's. After it,
+the bench run ``trial_flag`` gained a scenario with a short packet after a change, from the design
+review.
 
 Release 1.3
 -----------

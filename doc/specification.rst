@@ -322,7 +322,7 @@ follows ``~rst_n`` directly, which gives the tester control of reset. Every unit
 once into its own ``(* keep *)`` copy, so that no reset net has a large fanout. Control registers
 are reset synchronously, and datapath registers that are qualified by a valid flag are not reset.
 
-Every flop is a scan flop. The flow stitches them into eight chains by placement order, between
+Every flop of the design is a scan flop. The flow stitches them into eight chains by placement order, between
 ``scan_in`` and ``scan_out``, which the RTL declares with the outputs tied low. Each ``scan_out``
 is driven by the AND of its chain's last flop and ``scan_mode``, so it reads 0 in operation, also
 where the last flop has no reset. Clock gates are
@@ -499,21 +499,21 @@ AOI21 15%, INV 10%, BUF 10% and MUX2 0.6%, beside 5,065 scan flops. Each group t
 the two XOR cells and the two NAND and NOR cells as the largest shares, one scan flop of the
 design's type, and three tie cells:
 
-===================  =====  ================================================
-Cell                 Count  Inputs
-===================  =====  ================================================
-``sg13g2_xnor2_1``   1      tied high
-``sg13g2_xor2_1``    1      tied high
-``sg13g2_nand2_1``   1      tied low
-``sg13g2_nor2_1``    1      tied low
-``sg13g2_o21ai_1``   1      tied low
-``sg13g2_mux2_1``    1      tied low
-``sg13g2_inv_1``     1      tied low
-``sg13g2_buf_1``     1      tied low
-``sg13g2_sdfrbpq_1`` 1      D, SCD and SCE tied low, RESET_B tied high, CLK on the clock tree
-``sg13g2_tielo``     2      shared by the group's low inputs, at most 8 loads each
-``sg13g2_tiehi``     1      shared by the group's high inputs
-===================  =====  ================================================
+====================  =====  ================================================
+Cell                  Count  Inputs
+====================  =====  ================================================
+``sg13g2_xnor2_1``    1      tied high
+``sg13g2_xor2_1``     1      tied high
+``sg13g2_nand2_1``    1      tied low
+``sg13g2_nor2_1``     1      tied low
+``sg13g2_o21ai_1``    1      tied low
+``sg13g2_mux2_1``     1      tied low
+``sg13g2_inv_1``      1      tied low
+``sg13g2_buf_1``      1      tied low
+``sg13g2_sdfrbpq_1``  1      D, SCD and SCE tied low, RESET_B tied high, CLK on the clock tree
+``sg13g2_tielo``      2      shared by the group's low inputs, at most 8 loads each
+``sg13g2_tiehi``      1      shared by the group's high inputs
+====================  =====  ================================================
 
 A group takes 168.7 um2, and the 69 groups take 11,643 um2, 1.7% of the design's cell area
 against a ceiling of 2%. The groups stand on a staggered lattice whose pitch is sqrt(3) times
@@ -552,7 +552,8 @@ In the RTL the sequencer holds the trial count of the last decided frame in thre
 ``previous_trials_offset``, loaded at the decision and cleared by the unit reset. Bit 2 is held
 inverted, so that 0 stands for the count of 4 after reset, and each register then clears to 0.
 The flag is loaded with the rest of ``output_status1`` at the decision, so a frame that closes
-between a decision and its output burst cannot change it. Release 1.3 drives
+between a decision and its output burst cannot change it. A short packet never reaches the
+sequencer, so it gives no result and changes no count held there. Release 1.3 drives
 ``output_status1[5]`` from a tie cell into the output unit's ``status_beat1[5]`` register, which
 synthesis per unit kept as a flop, so the output unit needs no change.
 
@@ -578,21 +579,29 @@ output unit's status mux. Every net keeps at most 8 loads, the Liberty limit. Th
 drove bit 5 stays in place on a net of its own.
 
 The router of a new session would route all 199 clock nets of the double-spacing rule again. The
-stage therefore takes the rule off them, routes the changed nets under the rule so that they keep
-the clock nets' spacing, and puts the start wires of every clock net back where the router left
-their geometry unchanged. No cell is added, removed, moved or resized, fill included, and the
+stage therefore takes the rule off them, routes the changed nets under the rule so that the new
+wires keep away from the clock trunks, and puts the start wires of every clock net back where the
+router left their geometry unchanged. The rule is not held exactly. The router still moves a few
+clock nets and neighbouring nets, which can then sit closer than the rule's spacing to a clock
+net, and no check measures that spacing (the same holds for release 1.3). No cell is added, removed, moved or resized, fill included, and the
 stage fails on any change of a cell, on a router marker or on an antenna violation. The LEF is
 release 1.3's.
 
 The used flops stay on the clock leaves where release 1.3 hung them, and they stay out of the scan
-chains. A chain change by metal would change the chain lengths and the shift patterns of release
-1.3, while the four registers hold only the status flag's history. The scan shift check runs on
-the ECO's netlist and covers the eight chains as they stand. The stage writes the list of used
+chains, so the chains, their lengths and the tester's chain description remain release 1.3's. A
+stitch by metal would also need a scan enable net brought to each flop. The cost falls on the
+capture patterns, which must be generated again for release 1.4 in any case, because
+``status_beat1[5]_reg`` no longer captures a constant 0. The four flops are not scan flops for
+the pattern generator. They cannot be loaded by shift, and ``output_status1[5]`` has no reset, so
+a capture into ``status_beat1[5]_reg`` while ``start_copy[2]`` is 1 must be masked. The 20 new
+cells get no stuck-at coverage from scan, and the bench run ``trial_flag`` and the gate
+simulation cover their function. The scan shift check runs on the ECO's netlist and covers the
+eight chains as they stand. The stage writes the list of used
 spares, and the spare check on the final database lets a listed spare sit on live nets and fails
 on any other.
 
 The new paths start at the ``decode_trials`` registers and the decision and end at the four new
-flops, and the status flop feeds only the output unit's status mux. None of them is on the worst
+flops, and the status flop feeds only the output unit's status mux and its own hold mux. None of them is on the worst
 setup path of release 1.3, which ends at ``m_axis_tdata[5]_reg`` from the output unit's lane
 registers.
 

@@ -8,7 +8,7 @@
  
  
  def random_codeword(rng):
-@@ -551,8 +552,100 @@
+@@ -551,8 +552,111 @@
      return case
  
  
@@ -93,8 +93,19 @@
 +    flag_frame(case, 'reset', random_error_frame(rng, 5, trials=3), 0)
 +
 +
++def flag_short_packet(case):
++    case.config(4, note='short packet after a change: configuration 4')
++    flag_frame(case, 'short packet after a change', probe_frame(case.rng, 4), 1)
++
++    # the result at count 4 comes out during the short packet, which gives no result
++    case.config(2, note='short packet after a change: configuration 2')
++    case.short_packet(254, note='short packet after a change: %s' % beats_note(254))
++    flag_frame(case, 'short packet after a change', probe_frame(case.rng, 2), 1)
++    flag_frame(case, 'short packet after a change', clean_frame(case.rng, 2), 0)
++
++
 +TRIAL_FLAG_SCENARIOS = [flag_power_on, flag_each_count, flag_repeated_count, flag_refused, flag_inside_frame,
-+                        flag_reset]
++                        flag_reset, flag_short_packet]
 +
 +
 +def build_trial_flag():
@@ -110,7 +121,7 @@
  
  
  def streams(run):
-@@ -589,6 +682,9 @@
+@@ -589,6 +693,9 @@
          if record.trials != spec.trials or record.decode.winner != spec.winner:
              raise RuntimeError('%s: frame %d (%s) runs %d trials, winner %s; drawn for %d trials, winner %s' % (
                  case.name, record.number, spec.note, record.trials, record.decode.winner, spec.trials, spec.winner))
@@ -120,7 +131,7 @@
  
  
  def beat_word(beat, closes):
-@@ -629,6 +725,8 @@
+@@ -629,6 +736,8 @@
          flags += ', TLAST missing'
      if record.spacing_flag:
          flags += ', spacing flag'

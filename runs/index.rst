@@ -5,7 +5,8 @@ Each row is one run of the flow at the commit named. Slack figures are at the sl
 (1.08 V, 125 C) with 5% derates and 0.21 ns setup uncertainty, and are taken with ideal clocks until
 the clock tree exists. Rows r08 and r10 give the ECO stage's figures on the flow's extraction.
 Row r08 is timed at a 6.0 ns period, and in row r10 the ring and Chien-Forney registers carry
-the flow's 0.95 ns stage uncertainty. A record of each run that
+the flow's 0.95 ns stage uncertainty, as does row r22's WNS. Rows r17, r18 and from r25 on give
+the ECO configuration's figures where a run signed off both. A record of each run that
 decided something follows the table.
 
 =====  ========  ==============  ========  =======  ===============  ========  =====  ================
@@ -41,6 +42,25 @@ r15    d3a8ff2   sign-off and    +0.541    0        +0.072 (fast)    0         0
                  release                                                                  248,412 macros
 r16    9596f53   ECO sign-off    +0.541    0        +0.072 (fast)    0         0      695,779 cells,
                  on r15, open                                                             248,412 macros
+r17    6a9101f   sign-off of     +0.541    0        +0.072 (fast)    0         0      as r16
+                 both, record
+r18    632e57d   sign-off and    +0.541    0        +0.072 (fast)    0         0      as r16
+                 release, both
+r19    e5b1b4d   sign-off,       +0.902    0        +0.042 (fast)    n/a       n/a    see record
+                 trial
+r20    e5b1b4d   final, trial    n/a       n/a      n/a              n/a       n/a    see record
+r21    4dbde15   sign-off        +0.801    0        +0.086 (fast)    n/a       n/a    see record
+r22    d66af68   final           +0.079    0        +0.053 (fast)    n/a       n/a    see record
+r23    a33c396   sign-off,       +0.624    0        +0.070 (fast)    0         0      711,459 cells,
+                 record                                                                   248,412 macros
+r24    9de2a58   sign-off and    +0.624    0        +0.070 (fast)    0         0      711,459 cells,
+                 release                                                                  248,412 macros
+r25    74172d7   ECO route,      n/a       n/a      n/a              n/a       0      as r24
+                 three trials
+r26    74172d7   ECO sign-off    +0.623    0        +0.070 (fast)    0         0      711,459 cells,
+                 on r24                                                                   248,412 macros
+r27    54c9c19   sign-off of     +0.623    0        +0.070 (fast)    0         0      711,459 cells,
+                 both, record                                                             248,412 macros
 =====  ========  ==============  ========  =======  ===============  ========  =====  ================
 
 Records
@@ -91,3 +111,10 @@ Records
   ``SIGNOFF PASS`` with 31 checks, every own check passing.
 * ``r24_release_1_3.rst``: the release run of commit 9de2a58, equal to r23, with the record, the
   rebuilt views and the release bars passing.
+* ``r25_flag_eco_routing.rst``: three ways to route the trial-count flag ECO on release 1.3's
+  database, and why the changed nets are routed under the clock rule.
+* ``r26_flag_eco_signoff.rst``: the first sign-off of the ECO, every check passing but the record,
+  which had no ECO row yet, with the spares used and the timing of the new cells.
+* ``r27_record_1_4.rst``: the record run of both configurations from a clean clone of commit
+  54c9c19: ``SIGNOFF PASS`` for release 1.3 and for the ECO, every own check passing, and the table
+  of the ECO against r23.

@@ -7,75 +7,86 @@ Bluefish-RSD is a CCSDS RS(255,223) errors-and-erasures decoder with generalized
 of every frame at a constant latency of 704 cycles. The key equation is solved by a ring of eight
 modified-Euclidean cells. The macro holds five single-port SRAMs.
 
-![Routed macro, run r23](runs/routed.png)
+![Routed macro of release 1.4, run r27](runs/routed_1_4.png)
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is signed off, and a checkout of commit 9de2a58 with `make signoff` rebuilds it. It is
-a respin at release 1.1's outline, pins and abstract, with release 1.2's short-packet count clear in
-the RTL, synthesis that maps each unit on its own, and 69 groups of spare cells for metal-only
-changes. The history of releases 1.0 to 1.3 and the reasons for their changes are in
-[doc/release_notes.rst](doc/release_notes.rst), and the record of each run is in [runs/](runs/index.rst).
+Release 1.4 sets status beat 1 bit 5 when a frame's trial count differs from the count of the
+previous frame result, so that the ground station can tell from which result a new count applies.
+It is release 1.3 with a metal-only ECO: the stage `flow/trial_flag_eco.tcl` joins 20 spare cells
+of four spare groups by metal and via changes on release 1.3's final database, and adds, removes,
+moves or resizes no cell. Release 1.3's RTL, tests and flow are unchanged, so `make` still
+rebuilds its database byte for byte. The RTL, model and case generator changes are the patches in
+`eco/`, which the build applies to a copy, and the ECO has its own sign-off configuration,
+`signoff/bluefish_rsd_eco.toml`, with a `[frozen]` table. `make signoff` rebuilds release 1.3,
+signs it off, then builds the ECO and signs it off. `runs/eco_closeup.png` shows the used spares
+and the changed wires, and `runs/eco_spares_used.txt` lists the spares with their groups.
 
-## Release 1.4 (in progress)
+Record run r27 rebuilt a clean clone of commit 54c9c19 with `make signoff SIGNOFF_ARGS=--record`
+and got `SIGNOFF PASS` for release 1.3 (31 checks) and for the ECO (32 checks), with every own
+check passing. Release 1.3's final database is byte for byte r24's. The release run of the release
+commit follows, and until it passes, release 1.3 (commit 9de2a58) is the signed-off release.
 
-Release 1.4 adds a trial-count change flag in status beat 1 bit 5. It is a metal-only ECO on release
-1.3's spare cells, with its own sign-off configuration
-[signoff/bluefish_rsd_eco.toml](signoff/bluefish_rsd_eco.toml). Its figures will follow its record run.
+The history of releases 1.0 to 1.3 is in [doc/release_notes.rst](doc/release_notes.rst), and the
+record of each run is in [runs/](runs/index.rst).
 
 ## Targets and results
 
-Figures are from record run r23 (a clean clone of commit a33c396, `make gds views`, then `make
-signoff SIGNOFF_ARGS=--record` in the same checkout, which rebuilt nothing), unless the row says
-otherwise. Release run r24 built a clean clone of the same flow, updated it to commit 9de2a58, and
-rebuilt r23's final database byte for byte. Every own check passed in both runs.
+Release 1.3's figures are from its record run r23, and release 1.4's from record run r27.
 
-| Target | Limit | Release 1.3 (r23) |
-|---|---|---|
-| Decoded output bit-exact against the reference model | every frame | 12 of 12 bench runs pass, and 24 of 24 netlist simulations |
-| Sustained input rate (`bench_throughput_mbps`) | at least 384 Mb/s | 384.25 Mb/s |
-| Latency, last symbol in to first data symbol out | at most 720 cycles, constant | 704 on every frame |
-| Coverage of lines and branches | 90% | 100% and 99.5% |
-| Mutants caught | 85% of all, 70% in control | all: 100 %, 30 of 30 caught; control: 95 %, 19 of 20 caught, 2 set aside |
-| Fault `count_not_cleared` (the count without its clear) | caught | fails bench run `short_count` |
-| Cells, buffers and ties aside (locked ceiling) | 90,000 (60,000 planned) | 32,811 (38,408 synthesized, with about 5,600 tie cells), and 828 spare cells apart |
-| Die area (locked goal) | 1,715,000 to 1,726,000 um2 | 1,720,661 um2 (1649.28 x 1043.28 um) |
-| Setup at 6.94 ns, 0.21 ns uncertainty, 5% derate | slack at least 0 | +0.624 ns slow corner, routed |
-| Hold, every corner, 0.05 ns uncertainty | slack at least 0 | +0.070 ns fast corner |
-| Port budgets, 3.1 ns in and 2.8 ns out | met | met in both modes at every corner |
-| Clock insertion delay, SRAM clock pins included | 2.7 ns (2.4 ns budget) | 1.730 ns |
-| Clock skew, SRAM clock pins included | 0.6 ns (0.5 ns budget) | 0.350 ns (0.335 ns over registers alone, sign-off) |
-| Ring and Chien-Forney stages after routing, setup time counted | 90% of the period (87% aim) | 82.1% worst (Chien-Forney sum) |
-| Flop fanout after placement | 24 loads | 24 at most |
-| Starting utilization | 54% | 54.1% at the frozen outline, 56.1% placed |
-| Slew and capacitance | Liberty's limits | no pin over, clock slew 142.2 ps against 150 ps |
-| Static IR drop | 3% per rail | 0.07% (feed points as the integration notes assume) |
-| Clock power, sustained workload (`clock_power_mw`, goal from 1.1) | at most 13 mW | 7.24 mW |
-| Power, sustained workload (`power_mw`, goal from 1.1) | at most 39 mW | 32.51 mW |
-| DRC and LVS | clean | both clean, 0 router markers |
-| Scan shift and four-state checks | pass | eight chains shift 5,072 flops without a mismatch, 69 spare flops left out, no control output unknown after reset |
-| Spare groups (own floorplan check, final database) | spread about 100 um, at most 2% of the cell area, no pin on a live net | 69 groups, 99.1 um, 1.66%, no pin on a live net |
-| LEF (target of 1.3) | equal to release 1.1's | byte for byte release 1.1's |
-| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 31 checks pass, with `--record` (r23); 32 checks pass, the record check against r23 among them, and with `--release` SIGNOFF PASS (r24) |
+| Target | Limit | Release 1.3 (r23) | Release 1.4 (r27) |
+|---|---|---|---|
+| Decoded output bit-exact against the reference model | every frame | 12 of 12 bench runs pass, and 24 of 24 netlist simulations | 12 of 12 bench runs pass, `trial_flag` among them, and 24 of 24 netlist simulations |
+| Sustained input rate (`bench_throughput_mbps`) | at least 384 Mb/s | 384.25 Mb/s | 384.25 Mb/s |
+| Latency, last symbol in to first data symbol out | at most 720 cycles, constant | 704 on every frame | 704 on every frame |
+| Coverage of lines and branches | 90% | 100% and 99.5% | 100% and 99.5% |
+| Mutants caught | 85% of all, 70% in control | 100%, 30 of 30; control 95%, 19 of 20 | 100%; control 95% |
+| Planted faults | caught | `count_not_cleared` fails `short_count` | `eco_flag_stuck_low` (release 1.3's sequencer) and `eco_flag_wrong_frame` fail `trial_flag` |
+| Cells added, removed, moved, resized (`[frozen]`) | 0 | | 0, 0, 0, 0 |
+| Nets rerouted (`nets_rerouted`) | at most 100 | | 58 |
+| Base layers, clock tree, ports, pins, pin order, outline (`[frozen]`) | unchanged | | unchanged |
+| Spare cells used | | | 20 in 4 groups: 4 flops, 4 MUX2, 4 NOR2, 3 XOR2, 3 INV, 1 NAND2, 1 BUF |
+| Equivalence with the patched RTL, synthesized per unit | proved, no undecided point | proved against the RTL | proved, no undecided point |
+| Cells, buffers and ties aside (locked ceiling) | 90,000 | 32,811, and 828 spare cells apart | 32,827, the 16 used logic spares counted |
+| Die area (locked goal) | 1,715,000 to 1,726,000 um2 | 1,720,661 um2 | 1,720,661 um2 |
+| Setup at 6.94 ns, 0.21 ns uncertainty, 5% derate | slack at least 0 | +0.624 ns | +0.623 ns |
+| Hold, every corner, 0.05 ns uncertainty | slack at least 0 | +0.070 ns | +0.070 ns |
+| Slack of the paths through the new cells (flow extraction) | at least 0 | | setup +2.720 ns, hold +0.200 ns |
+| Clock insertion delay, SRAM clock pins included | within 2% of 1.730 ns | 1.730 ns | 1.730 ns |
+| Clock skew, SRAM clock pins included | within 2% of 0.350 ns | 0.350 ns | 0.350 ns |
+| Clock slew, typical corner | within 2% of 142.2 ps | 142.2 ps | 142.2 ps |
+| Ring and Chien-Forney stages, setup time counted | 90% of the period | 82.1% | 82.1% |
+| Static IR drop | 3% per rail | 0.07% | 0.07% |
+| Clock power, sustained workload (`clock_power_mw`) | at most 13 mW | 7.24 mW | 7.24 mW |
+| Power, sustained workload (`power_mw`) | at most 39 mW | 32.51 mW | 32.51 mW |
+| DRC and LVS | clean | clean | clean |
+| Scan shift and four-state checks | pass | eight chains, 5,072 flops | eight chains, 5,072 flops, the four new flops outside them |
+| Spare check (own, final database) | no unlisted spare on a live net | pass | pass, with the 20 listed spares |
+| LEF | equal to release 1.3's (1.1's for 1.3) | equal | equal |
+| Timing views | rebuilt and committed | `views/bluefish_rsd_*.lib` | `views/bluefish_rsd_eco_*.lib`, no arc moved by 0.001 ns |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS (r23, r24) | SIGNOFF PASS, 32 checks (r27) |
 
-Sign-off's notes in the log of r23 say what its checks leave out. The equivalence check compares
-the RTL and the final netlist with `scan_en` and `scan_mode` at 0 only, and 32 of its 16,430
-compare points, among them `exit_stop_degree` and `u_chien_forney.decide_stop`, rest on 20,000
-random cycles, not on a proof. DRC does not check density. The SRAMs are black boxes in DRC and
-LVS, which check the kit's macros only at their boundary.
+Sign-off's notes say what its checks leave out. Equivalence compares with `scan_en` and
+`scan_mode` at 0 only, and in the `rtl` check 32 of the 16,430 compare points of release 1.3
+rest on 20,000 random cycles, not on a proof (31 of 16,440 in the ECO's working run r26). DRC
+does not check density. The SRAMs are black boxes in DRC and LVS.
 
 ## What is open
 
-The list of open items, `tb/pending`, is empty, and the documents, model, RTL, testbench,
-constraints and flow are complete. These points are still open or weak (figures from r23 unless
-another run is named):
+The list of open items, `tb/pending`, is empty. These points are still open or weak (figures
+from r23 unless another run is named):
 
 - Synthesis per unit optimizes nothing across units. Five flops of `rsd_output` hold a constant or
   a copy of another unit's register (`list_parity` and four bits of `status_beat1`), 245 um2 in
   all, which the flat synthesis removed. Removing them needs a change of the unit's interface.
-- The spare cell check on the final database fails once an ECO connects a spare. An ECO must give
-  the check the names of the spares that it uses, and no script does so yet.
-- No signed-off release has used the spare cells in a metal-only ECO yet.
+- The four flops of release 1.4 stay out of the scan chains. Capture patterns must be generated
+  again with them as non-scan flops and the capture into `u_output.status_beat1[5]_reg` masked,
+  and scan gives the 20 new cells no stuck-at coverage. Their function is covered by the bench
+  run `trial_flag` and by the gate simulation.
+- The ECO configuration's bench holds twelve runs, the limit, with `trial_flag` among them, so the
+  scan-mode reset run (`reset +scan_mode`) is an extra bench there. Coverage and mutants run it,
+  but the bench check, the gate simulation and a release run of the ECO do not. Release 1.3's
+  configuration runs it on the same RTL but for the sequencer.
 - The worst setup path, +0.624 ns at the slow corner, is again an output path of release 1.1's
   kind, from `u_output.lane[0]_reg` (a low position bit) through a `sg13g2_nand3_1` that drives
   70 fF at 0.96 ns of slew to `m_axis_tdata[5]_reg` at the east edge. Its cause, the output unit's
@@ -87,7 +98,9 @@ another run is named):
   further. The skew with the SRAM clock pins was 0.358 ns in r14, 0.142 ns under its 0.5 ns
   budget, and is 0.350 ns in r23.
 - Sign-off holds the nets with the double-spacing rule to the LEF's spacing, not to the rule's, so
-  the rule was left to the router and not checked.
+  the rule was left to the router and not checked. Release 1.3's layout has 201 neighbours closer
+  than the rule's 420 nm to a rule net, and the ECO adds 13, at 220 to 290 nm, from the nets that
+  its router moved (a count made by the design review of release 1.4, not by a project script).
 - One Chien-Forney write-select register drives exactly 24 loads.
 - The stage check reads the four paths of least slack into each register, so a longer path with
   more slack behind launch-clock skew could be missed.
@@ -106,12 +119,17 @@ inputs changes.
 
 | Command | What it does |
 |---|---|
-| `make ci` | model checks, generated cases up to date, bench, coverage and mutants, then the flow through placement with its checks and the early sign-off run |
+| `make ci` | model checks, generated cases up to date, bench, coverage and mutants, the ECO's model and bench checks, then the flow through placement with its checks and the early sign-off run |
 | `make model` | the reference model's self-checks |
 | `make cases` | regenerates `tests/cases/` from `model/gen_cases.py` |
 | `make bench` | lock, design and bench checks of `signoff` |
 | `make place` | synthesis, floorplan, power grid and placement into `build/bluefish_rsd/` |
-| `make signoff` | the whole flow to GDS, the full sign-off run and the project's own checks, and with `SIGNOFF_ARGS=--record` it renews `runs/signoff.csv` |
+| `make signoff` | release 1.3's flow to GDS, its sign-off run and own checks, then the ECO's build, sign-off run and own checks; with `SIGNOFF_ARGS=--record` both renew their rows of `runs/signoff.csv` |
+| `make eco-src` | the patched copy of the RTL, model and case generator, with its cases, in `build/bluefish_rsd_eco/src/` |
+| `make eco-bench` | lock, design and bench checks of the ECO configuration |
+| `make eco-final` | the ECO stage on release 1.3's final database, then its final database and GDS in `build/bluefish_rsd_eco/` |
+| `make eco-views` | the ECO's views in `build/bluefish_rsd_eco/views/` |
+| `make eco-signoff` | the ECO's build, timing report, close-up picture, sign-off run, own checks and the spare check's self-test |
 | `make views` | LEF with antenna areas, Liberty of both modes at the slow and fast corner, netlist, SPEF, SDC and the stage and fanout reports in `build/bluefish_rsd/views/` |
 | `make rc-correlation` | fits the per-layer parasitics to a sign-off extraction and writes `flow/layer_rc.tcl` and `runs/rc_correlation.txt` |
 | `make own-checks` | scan shift, four-state, clock, per-stage, fanout, utilization and spare cell checks |
@@ -122,7 +140,8 @@ inputs changes.
 | `make clock-power` | the clock power of the sign-off run by tree level and cell size, from sign-off's power report |
 | `make clock-power-estimate` | the same breakdown of a tree before routing, under the activity of a sign-off run (`ESTIMATE_ODB`, `ESTIMATE_ACTIVITY`) |
 
-The LEF and the four Liberty files of the signed-off layout are committed in `views/`. The sign-off
+The LEF and the four Liberty files of release 1.3 are committed in `views/`, beside the four
+Liberty files of the ECO (`views/bluefish_rsd_eco_*.lib`). The ECO's LEF is release 1.3's. The sign-off
 configuration lists each under `[[rebuilt]]`, so every run shows that they equal the rebuilt ones.
 `make signoff` (or `make gds views`) rebuilds them in `build/bluefish_rsd/views/`, and the GDS is
 `build/bluefish_rsd/6_final.gds`. The integration notes, [doc/integration.rst](doc/integration.rst),
