@@ -10,7 +10,7 @@ Every run named here has its own record beside the run table.
 =======  ========  ===============  ==========  ===========
 Release  Commit    Sign-off         Record run  Release run
 =======  ========  ===============  ==========  ===========
-1.4      to come   record passed    r27         r28
+1.4      to come   record passed    r27         r29
 1.3      9de2a58   signed off       r23         r24
 1.2      632e57d   not signed off   r17         r18
 1.1      d3a8ff2   signed off       r14         r15
@@ -42,7 +42,10 @@ Record run r27 rebuilt a clean clone of commit 54c9c19 with ``make signoff SIGNO
 and got ``SIGNOFF PASS`` for release 1.3 with 31 checks and for the ECO with 32, and every own
 check passed. Release 1.3's final database is byte for byte r24's, and the ECO's r26's. After it,
 the bench run ``trial_flag`` gained a scenario with a short packet after a change, from the design
-review.
+review. Release run r28 of commit 9d3e117 gave ``SIGNOFF PASS`` for both configurations, with and
+without ``--release``, but in the ECO's release run one mutant of the reset bypass survived,
+because the scan-mode reset run was an extra bench, which a release run leaves out. The ECO's
+bench now runs the reset case in scan mode, and release run r29 repeats the release.
 
 Release 1.3
 -----------

@@ -53,7 +53,7 @@
       "+test=../../build/bluefish_rsd_eco/src/tests/cases/config",
       "+test=../../build/bluefish_rsd_eco/src/tests/cases/packets",
       "+test=../../build/bluefish_rsd_eco/src/tests/cases/gaps",
-      "+test=../../build/bluefish_rsd_eco/src/tests/cases/reset",
+      "+test=../../build/bluefish_rsd_eco/src/tests/cases/reset +scan_mode",
       "+test=workload",
       "+test=../../build/bluefish_rsd_eco/src/tests/cases/short_count",
       "+test=../../build/bluefish_rsd_eco/src/tests/cases/trial_flag"

@@ -61,6 +61,8 @@ r26    74172d7   ECO sign-off    +0.623    0        +0.070 (fast)    0         0
                  on r24                                                                   248,412 macros
 r27    54c9c19   sign-off of     +0.623    0        +0.070 (fast)    0         0      711,459 cells,
                  both, record                                                             248,412 macros
+r28    9d3e117   sign-off and    +0.623    0        +0.070 (fast)    0         0      711,459 cells,
+                 release, both                                                            248,412 macros
 =====  ========  ==============  ========  =======  ===============  ========  =====  ================
 
 Records
@@ -118,3 +120,5 @@ Records
 * ``r27_record_1_4.rst``: the record run of both configurations from a clean clone of commit
   54c9c19: ``SIGNOFF PASS`` for release 1.3 and for the ECO, every own check passing, and the table
   of the ECO against r23.
+* ``r28_release_run_9d3e117.rst``: the release run of commit 9d3e117, equal to r27, every check
+  and own check passing, and the reset mutant that survived in the ECO's release run.

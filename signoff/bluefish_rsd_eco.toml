@@ -52,12 +52,14 @@ max = 39
 committed = "views/bluefish_rsd.lef"
 built = "build/bluefish_rsd_eco/views/bluefish_rsd.lef"
 
-# The bench allows twelve runs, so the scan-mode reset run is an extra bench, which coverage
-# and mutants run but bench, gate simulation and a release run do not.
+# The bench allows twelve runs. The reset case runs there in scan mode, where only it reaches the
+# reset bypass, and in functional mode as an extra bench, which coverage and mutants run but
+# bench, gate simulation and a release run do not. trial_flag resets in mid-traffic through the
+# synchronizer in the bench.
 [[extra_bench]]
 top = "bluefish_rsd_tb"
 files = ["tb/bluefish_rsd_tb.sv"]
-plusargs = ["+test=../../build/bluefish_rsd_eco/src/tests/cases/reset +scan_mode"]
+plusargs = ["+test=../../build/bluefish_rsd_eco/src/tests/cases/reset"]
 
 # Release 1.3's sequencer leaves the flag at 0
 [[fault]]

@@ -84,19 +84,10 @@ from r23 unless another run is named):
   and scan gives the 20 new cells no stuck-at coverage. Their function is covered by the bench
   run `trial_flag` and by the gate simulation.
 - The ECO configuration's bench holds twelve runs, the limit, with `trial_flag` among them, so the
-  scan-mode reset run (`reset +scan_mode`) is an extra bench there. Coverage and mutants run it,
-  but the bench check, the gate simulation and a release run of the ECO do not. Release 1.3's
-  configuration runs it on the same RTL but for the sequencer.
-- The worst setup path, +0.624 ns at the slow corner, is again an output path of release 1.1's
-  kind, from `u_output.lane[0]_reg` (a low position bit) through a `sg13g2_nand3_1` that drives
-  70 fF at 0.96 ns of slew to `m_axis_tdata[5]_reg` at the east edge. Its cause, the output unit's
-  logic placed some 400 um from the output registers held at their pins, was not fixed.
-- The clock insertion delay, 1.730 ns, is 1 ps inside release 1.1's figure plus 2%. The later SRAM
-  clocks set it no later, but the latest registers sit 0.155 ns after the mean.
-- The reset synchronizer's own group was clocked 0.155 ns ahead of the register mean at the slow
-  corner in r14 (sign-off's port skew), because the smallest sizes cannot delay its light load
-  further. The skew with the SRAM clock pins was 0.358 ns in r14, 0.142 ns under its 0.5 ns
-  budget, and is 0.350 ns in r23.
+  reset case runs there in scan mode only, and in functional mode as an extra bench. Coverage and
+  mutants run the extra bench, but the bench check, the gate simulation and a release run do not.
+  `trial_flag` resets in mid-traffic through the synchronizer in the bench. Release 1.3's
+  configuration runs the reset case in both modes.
 - Sign-off holds the nets with the double-spacing rule to the LEF's spacing, not to the rule's, so
   the rule was left to the router and not checked. Release 1.3's layout has 201 neighbours closer
   than the rule's 420 nm to a rule net, and the ECO adds 13, at 220 to 290 nm, from the nets that
