@@ -10,7 +10,7 @@ Every run named here has its own record beside the run table.
 =======  ========  ===============  ==========  ===========
 Release  Commit    Sign-off         Record run  Release run
 =======  ========  ===============  ==========  ===========
-1.4      to come   record passed    r27         r29
+1.4      f9e176f   signed off       r27         r29
 1.3      9de2a58   signed off       r23         r24
 1.2      632e57d   not signed off   r17         r18
 1.1      d3a8ff2   signed off       r14         r15
@@ -45,7 +45,10 @@ the bench run ``trial_flag`` gained a scenario with a short packet after a chang
 review. Release run r28 of commit 9d3e117 gave ``SIGNOFF PASS`` for both configurations, with and
 without ``--release``, but in the ECO's release run one mutant of the reset bypass survived,
 because the scan-mode reset run was an extra bench, which a release run leaves out. The ECO's
-bench now runs the reset case in scan mode, and release run r29 repeats the release.
+bench now runs the reset case in scan mode. Release run r29 rebuilt a clean clone of the release
+commit f9e176f with ``make signoff`` and ran ``signoff run --release`` on both configurations, and
+every one of these gave ``SIGNOFF PASS``, with every own check passing and both final databases
+byte for byte r27's.
 
 Release 1.3
 -----------

@@ -63,6 +63,8 @@ r27    54c9c19   sign-off of     +0.623    0        +0.070 (fast)    0         0
                  both, record                                                             248,412 macros
 r28    9d3e117   sign-off and    +0.623    0        +0.070 (fast)    0         0      711,459 cells,
                  release, both                                                            248,412 macros
+r29    f9e176f   sign-off and    +0.623    0        +0.070 (fast)    0         0      711,459 cells,
+                 release, both                                                            248,412 macros
 =====  ========  ==============  ========  =======  ===============  ========  =====  ================
 
 Records
@@ -122,3 +124,6 @@ Records
   of the ECO against r23.
 * ``r28_release_run_9d3e117.rst``: the release run of commit 9d3e117, equal to r27, every check
   and own check passing, and the reset mutant that survived in the ECO's release run.
+* ``r29_release_1_4.rst``: the release run of release 1.4, commit f9e176f, equal to r27, with
+  ``SIGNOFF PASS`` for both configurations with and without ``--release`` and the reset mutant
+  caught.

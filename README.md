@@ -7,7 +7,7 @@ Bluefish-RSD is a CCSDS RS(255,223) errors-and-erasures decoder with generalized
 of every frame at a constant latency of 704 cycles. The key equation is solved by a ring of eight
 modified-Euclidean cells. The macro holds five single-port SRAMs.
 
-![Routed macro of release 1.4, run r27](runs/routed_1_4.png)
+![Routed macro of release 1.4, run r27, the layout of r29](runs/routed_1_4.png)
 
 ## Release 1.4
 
@@ -22,19 +22,22 @@ rebuilds its database byte for byte. The RTL, model and case generator changes a
 signs it off, then builds the ECO and signs it off. `runs/eco_closeup.png` shows the used spares
 and the changed wires, and `runs/eco_spares_used.txt` lists the spares with their groups.
 
-Record run r27 rebuilt a clean clone of commit 54c9c19 with `make signoff SIGNOFF_ARGS=--record`
-and got `SIGNOFF PASS` for release 1.3 (31 checks) and for the ECO (32 checks), with every own
-check passing. Release 1.3's final database is byte for byte r24's. The release run of the release
-commit follows, and until it passes, release 1.3 (commit 9de2a58) is the signed-off release.
+The macro is **signed off** as release 1.4, commit f9e176f. Record run r27 rebuilt a clean clone
+of commit 54c9c19 with `make signoff SIGNOFF_ARGS=--record`, and release run r29 rebuilt a clean
+clone of f9e176f with `make signoff` and ran `signoff run --release` on both configurations. Each
+gave `SIGNOFF PASS` for release 1.3 (31 and 32 checks) and for the ECO (32 and 33 checks), every
+own check passed, and the final databases of both runs are byte for byte the same. Release 1.3 is
+commit 9de2a58.
 
 The history of releases 1.0 to 1.3 is in [doc/release_notes.rst](doc/release_notes.rst), and the
 record of each run is in [runs/](runs/index.rst).
 
 ## Targets and results
 
-Release 1.3's figures are from its record run r23, and release 1.4's from record run r27.
+Release 1.3's figures are from its record run r23, and release 1.4's from release run r29, whose
+figures equal those of record run r27.
 
-| Target | Limit | Release 1.3 (r23) | Release 1.4 (r27) |
+| Target | Limit | Release 1.3 (r23) | Release 1.4 (r29) |
 |---|---|---|---|
 | Decoded output bit-exact against the reference model | every frame | 12 of 12 bench runs pass, and 24 of 24 netlist simulations | 12 of 12 bench runs pass, `trial_flag` among them, and 24 of 24 netlist simulations |
 | Sustained input rate (`bench_throughput_mbps`) | at least 384 Mb/s | 384.25 Mb/s | 384.25 Mb/s |
@@ -64,7 +67,7 @@ Release 1.3's figures are from its record run r23, and release 1.4's from record
 | Spare check (own, final database) | no unlisted spare on a live net | pass | pass, with the 20 listed spares |
 | LEF | equal to release 1.3's (1.1's for 1.3) | equal | equal |
 | Timing views | rebuilt and committed | `views/bluefish_rsd_*.lib` | `views/bluefish_rsd_eco_*.lib`, no arc moved by 0.001 ns |
-| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS (r23, r24) | SIGNOFF PASS, 32 checks (r27) |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS (r23, r24) | SIGNOFF PASS, 33 checks with the record, and with `--release` (r29) |
 
 Sign-off's notes say what its checks leave out. Equivalence compares with `scan_en` and
 `scan_mode` at 0 only, and in the `rtl` check 32 of the 16,430 compare points of release 1.3
