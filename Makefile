@@ -40,19 +40,21 @@ function:
 # everything CI runs
 ci-function: model cases-check function
 
-ci: ci-function ci-eco ci-flow
+ci: ci-function ci-eco ci-compact ci-flow
 
 include flow/flow.mk
 include flow/views.mk
 include flow/rc.mk
 include scripts/checks.mk
 include flow/trial_flag.mk
+include flow/compact.mk
 
-# The whole flow, the sign-off runs and the own checks, release 1.3 and then its ECO
+# The whole flow, the sign-off runs and the own checks: release 1.3, its ECO and the derivative
 signoff:
 	status=0; \
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) signoff-base || status=1; \
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco-signoff || status=1; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) compact-signoff || status=1; \
 	exit $$status
 
 clean:

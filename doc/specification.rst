@@ -605,6 +605,121 @@ flops, and the status flop feeds only the output unit's status mux and its own h
 setup path of release 1.3, which ends at ``m_axis_tdata[5]_reg`` from the output unit's lane
 registers.
 
+Compact derivative (release 2.0)
+--------------------------------
+
+The level ``bluefish_rsd_c`` is release 1.4's function in a smaller outline, with the same top
+module, ports, clock and modes. Its RTL is release 1.3's with the patches of ``eco/``, which the
+build copies and patches under ``build/bluefish_rsd_eco/src``, so the four flag flops of release
+1.4 are ordinary RTL registers and become scan flops like every other. The derivative runs the
+flow of release 1.3 in ``build/bluefish_rsd_c`` with settings of its own (``flow/compact.mk``),
+and every setting left unset gives release 1.3's run. Its hand-off views are named
+``bluefish_rsd_c``, while the LEF macro and the Liberty cell keep the module's name
+``bluefish_rsd``, so a chip uses one abstract or the other.
+
+Outline
+~~~~~~~
+
+Synthesis gives one tie cell to every constant pin, 5,584 ties of 7.26 um2 (40,526 um2), most
+of them on the RESET_B pins of datapath scan flops without a reset. The derivative shares them
+after global placement, so the core is sized with one tie for every eight constant pins of a
+level, 699 ties or 5,073 um2:
+
+===============================  ==================================================
+Figure                           Value
+===============================  ==================================================
+synthesized cells, scan flops    651,772 um2
+less the ties, plus shared ties  616,319 um2
+macros                           248,412 um2
+starting utilization             60%
+core area                        (616,319 + 248,412) / 0.60 = 1,441,218 um2
+core, 1.6:1                      1,518.72 x 952.56 um (sites and rows rounded up)
+die, with the 1.x margins        1,538.88 x 975.24 um = 1,500,780 um2
+===============================  ==================================================
+
+The die is 87.2% of release 1.3's 1,720,661 um2 and under the goal of 1,550,000 um2.
+
+Floorplan
+~~~~~~~~~
+
+The macros keep release 1.3's arrangement, which follows the data flow from west to east, and
+the floorplan stage places them by the same rules in the smaller core. ``u_list_ram`` stands in
+the north-west corner beside the sorter and the erasure unit, ``u_poly_ram`` at the north centre
+over the erasure unit and the ring's injector, the frame banks at the south centre between the
+input, which writes them, and the output, which reads them, and ``u_corr_ram`` in the south-east
+corner between the Chien-Forney unit and the output. Every macro has its pins toward the core
+and stands flush with the core edge, 40 um or more from its neighbour.
+
+==================  =============================  ===========  ==========================
+Macro               Place (um)                     Orientation  Channel to the west
+==================  =============================  ===========  ==========================
+``u_list_ram``      (10.08, 845.12) north-west     R0           core edge
+``u_poly_ram``      (377.28, 845.12) north centre  R0           130.4 um
+``u_frame_ram0``    (332.64, 11.34) south centre   MX           322.6 um of core edge
+``u_frame_ram1``    (789.28, 11.34) south centre   MX           40.0 um
+``u_corr_ram``      (1292.00, 11.34) south-east    MX           86.1 um
+==================  =============================  ===========  ==========================
+
+Two exclusive placement regions hold the units whose wires matter most. The output unit's
+cells and the 12 output port registers share a region of 78.24 x 450 um at the east edge,
+centred on the output pins, whose width holds the unit's 19,700 um2 of cells at 55% density.
+The ring's cells and its closure share a region of 1.6:1 at the core's centre at 50% density,
+about 790 x 494 um, so that the loop of eight cells and the closure stays short. Buffers that
+repair and the clock tree add join a region when every other cell on their nets is a member,
+because the detailed placer would otherwise move them out. Spare groups that the lattice puts
+inside a region join it.
+
+Tie cells
+~~~~~~~~~
+
+After global placement every tie outside the spare groups is removed and its constant pins are
+grouped by level and region. Each new tie serves at most 8 pins within 50 um (Manhattan, from
+the tie's pin to each load pin). Eight is the Liberty's default fanout limit, which sign-off
+applies to tie outputs, and an SRAM input counts twice because routing puts an antenna diode
+beside it. The 50 um keep the worst tie net, eight RESET_B pins (39 fF) and a star of eight
+50 um wires (80 fF at 0.2 fF/um), under half the 0.3 pF capacitance limit. The groups are formed
+within 35 um, because legalization and repair moved loads up to 11 um. The tie check counts the
+ties on the final database by unit and gives each tie net's loads and span.
+
+Pins and scan chains
+~~~~~~~~~~~~~~~~~~~~
+
+The pins keep release 1.x's edges, layers and order. The west and east pins keep their pitch
+and their distance from ``clk``, which stands at the middle of the west edge to the nearest
+Metal3 track. On the south edge the scan pins keep release 1.x's order, ``scan_in[0]`` to
+``scan_in[7]``, then ``scan_out[0]`` to ``scan_out[7]``, ``scan_en`` and ``scan_mode``, but are
+spread along the edge.
+
+Each chain pairs a strip of the western half with the strip eight places east of it, of sixteen
+strips of equal flop count. It walks its western strip north in five columns, crosses to its
+eastern strip at the north edge and walks that strip south in five columns, so that it starts
+near its ``scan_in`` pin and ends near its ``scan_out`` pin, and every chain has one crossing of
+about half the core's width. Placement then moves each scan pin to the free place of the south
+edge nearest its chain's end, in order, where free means outside the macros on the core's bottom
+edge and 5 um beside them. Pins of chains that end above a frame bank or ``u_corr_ram`` take
+the nearest free place beside that macro. The chains hold 634 or 635 flops each, every flop of
+the design among them, the spares aside.
+
+Clock tree and timing
+~~~~~~~~~~~~~~~~~~~~~
+
+The clock tree is release 1.3's structure, built by the same stage in the smaller core. The
+nets above the leaves keep the double-spacing rule. The detailed router holds the rule in open
+routing, but it routes a rule net with the default width and spacing within three tracks of
+each of its pins (its taper), which the router does not let a script change. The rule spacing
+check therefore measures every neighbour of every rule net on the final database and fails on
+any that is closer than the rule and not listed. Its list of exceptions holds two kinds, a
+Metal1 or Metal2 neighbour within 2 um of the rule net's own driver or sink pins, and nothing
+else. On release 1.3's final database the check without exceptions finds 1,483 close
+neighbours, every one of them at such a pin.
+
+The derivative's own targets are tighter than the limits: insertion delay at most 1.76 ns, skew
+at most 0.357 ns and clock slew at most 145 ps, setup slack at least +0.49 ns at the slow corner
+in both modes, and no ring or Chien-Forney stage above 85% of the period after routing. The ring
+and Chien-Forney capture registers therefore get 1.25 ns of setup uncertainty in the flow
+instead of 0.95 ns, which aims those stages at 82% of the period. Setup is repaired at global
+route to a margin of 0.6 ns and in the ECO round to +0.55 ns.
+
 Sizes and margins
 -----------------
 

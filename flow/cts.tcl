@@ -5,6 +5,7 @@ set reports $::env(REPORT_DIR)
 
 read_db $build/3_place.odb
 source flow/libraries.tcl
+source flow/region.tcl
 source flow/timing.tcl
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
@@ -321,6 +322,7 @@ if {$hung != [llength $spare_flops]} {
   error "cts: $hung of [llength $spare_flops] spare flops on a leaf"
 }
 puts "Spare flops on leaves: $hung"
+join_regions
 detailed_placement
 set_propagated_clock [all_clocks]
 
@@ -479,6 +481,7 @@ foreach head $memory_heads {
   puts [format "%s: %s, clock at %.3f ns, register mean %.3f ns" [$head getName] [[$head getMaster] getName] \
     [sink_mean $head 3] $register_mean]
 }
+join_regions
 detailed_placement
 estimate_parasitics -placement
 
@@ -534,6 +537,7 @@ repair_design
 # slow corner, and on the short scan paths.
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 30
+join_regions
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -14,6 +14,7 @@ read_db $build/5_route.odb
 source flow/eco_names.tcl
 set spef $build/5_2_eco_before.spef
 source flow/eco_timing.tcl
+source flow/region.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_dl* sg13g2_sdf* sg13g2_df* sg13g2_fill* sg13g2_decap*}
 set_thread_count $threads
@@ -56,8 +57,13 @@ set hold [expr {min([dict get $before hold_slow], [dict get $before hold_fast])}
 set slews [dict get $before slews]
 set capacitances [dict get $before capacitances]
 
+# ECO_SETUP_TARGET gives a derivative a setup target above zero
+set setup_target 0.0
+if {[info exists ::env(ECO_SETUP_TARGET)] && $::env(ECO_SETUP_TARGET) ne ""} {
+  set setup_target $::env(ECO_SETUP_TARGET)
+}
 set repair [expr {$::env(ECO_REPAIR) eq "1"}]
-set timing_repair [expr {$repair && ($setup < 0 || $hold < 0 || $slews > 0 || $capacitances > 0)}]
+set timing_repair [expr {$repair && ($setup < $setup_target || $hold < 0 || $slews > 0 || $capacitances > 0)}]
 set rerouted 0
 set markers 0
 set rounds 0
@@ -75,14 +81,14 @@ if {$timing_repair} {
   # so setup is repaired with a margin. The source is set without estimating, which keeps
   # the SPEF on every other net.
   est::set_parasitics_src placement
-  set setup_margin 0.1
+  set setup_margin [expr {$setup_target + 0.1}]
 
   # Release the wires on the paths that setup repair can reach
   # The resizer builds the buffer tree of a routed net from its wire, and it stopped on
   # the wire of a net in the worst path with RSZ-0074 (route to 1 of 3 pins). A net
   # without a wire gets a Steiner tree, and the released nets are routed again below.
   set released {}
-  if {$setup < 0} {
+  if {$setup < $setup_target} {
     foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
         -slack_max [expr {$setup_margin + 0.2}]] {
       foreach pin [[$path_end path] pins] {
@@ -103,7 +109,7 @@ if {$timing_repair} {
   if {$slews > 0 || $capacitances > 0} {
     repair_design -slew_margin 20 -cap_margin 20
   }
-  if {$setup < 0} {
+  if {$setup < $setup_target} {
     repair_timing -setup -setup_margin $setup_margin
   }
   if {$hold < 0} {
@@ -121,6 +127,7 @@ if {$timing_repair} {
       lappend locked $inst
     }
   }
+  join_regions
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED

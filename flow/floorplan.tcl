@@ -87,6 +87,8 @@ foreach bterm [$block getBTerms] {
 # Sum the synthesized cell and macro areas
 set cell_area 0.0
 set macro_area 0.0
+set tie_area 0.0
+set tie_pins {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -95,6 +97,25 @@ foreach inst [$block getInsts] {
   } else {
     set cell_area [expr {$cell_area + $area}]
   }
+  if {[$master getName] in {sg13g2_tielo sg13g2_tiehi}} {
+    set tie_area [expr {$tie_area + $area}]
+    set output [$inst findITerm [expr {[$master getName] eq "sg13g2_tielo" ? "L_LO" : "L_HI"}]]
+    dict incr tie_pins [$master getName] [expr {[llength [[$output getNet] getITerms]] - 1}]
+  }
+}
+
+# Count the ties at the sharing of placement
+# With TIE_LOADS set, placement gives each tie up to that many constant pins, so the core is
+# sized with one tie for every TIE_LOADS pins of a level in place of one tie a pin.
+set synthesized_area $cell_area
+if {[info exists ::env(TIE_LOADS)] && $::env(TIE_LOADS) ne ""} {
+  set shared_ties 0
+  dict for {master pins} $tie_pins {
+    incr shared_ties [expr {($pins + $::env(TIE_LOADS) - 1) / $::env(TIE_LOADS)}]
+  }
+  set tie_master [$db findMaster sg13g2_tielo]
+  set shared_area [expr {$shared_ties * double([$tie_master getWidth]) * [$tie_master getHeight] / $dbu / $dbu}]
+  set cell_area [expr {$cell_area - $tie_area + $shared_area}]
 }
 
 # Size the core
@@ -102,6 +123,9 @@ foreach inst [$block getInsts] {
 # height the area over the width, both rounded up to whole sites and rows. A first
 # estimate of 500,000 um2 of cells and 248,000 um2 of macros gives 1,490 x 930 um.
 set utilization 0.54
+if {[info exists ::env(FLOORPLAN_UTILIZATION)] && $::env(FLOORPLAN_UTILIZATION) ne ""} {
+  set utilization $::env(FLOORPLAN_UTILIZATION)
+}
 set aspect 1.6
 set site_width 0.48
 set row_height 3.78
@@ -112,10 +136,17 @@ set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_heigh
 # Keep the outline of the RTL freeze
 # Clones added after the freeze moved the synthesized area by a few tenths of a percent,
 # and the outline must not follow them. The sizing above is still reported against it.
+# FLOORPLAN_CORE gives another frozen outline, and FLOORPLAN_CORE=sized keeps the one above.
 set sized_width $core_width
 set sized_height $core_height
 set core_width 1629.12
 set core_height 1020.60
+if {[info exists ::env(FLOORPLAN_CORE)] && $::env(FLOORPLAN_CORE) eq "sized"} {
+  set core_width $sized_width
+  set core_height $sized_height
+} elseif {[info exists ::env(FLOORPLAN_CORE)] && $::env(FLOORPLAN_CORE) ne ""} {
+  lassign $::env(FLOORPLAN_CORE) core_width core_height
+}
 
 # Leave a margin for pin access around the core
 set margin_x [expr {21 * $site_width}]
@@ -235,15 +266,83 @@ set die_middle_y [expr {($core_bottom + $core_top) / 2}]
 set west_top [expr {double([[$list_ram getBBox] yMin]) / $dbu - $halo_pins}]
 set east_bottom [expr {double([[$corr_ram getBBox] yMax]) / $dbu + $halo_pins}]
 set south_right [expr {double([[$frame_ram0 getBBox] xMin]) / $dbu - $halo_side}]
-place_pin -pin_name clk -layer Metal3 -location [list 0 $die_middle_y] -pin_size {0.72 0.2} -force_to_die_boundary
-set_io_pin_constraint -pin_names [get_ports {rst_n s_axis_*}] -region left:$core_bottom-$west_top
-set_io_pin_constraint -pin_names [get_ports {m_axis_*}] -region right:$east_bottom-$core_top
-set_io_pin_constraint -pin_names [get_ports {scan_*}] -region bottom:$core_left-$south_right
-place_pins -hor_layers Metal3 -ver_layers Metal2
+if {![info exists ::env(PIN_ORDER_LEF)] || $::env(PIN_ORDER_LEF) eq ""} {
+  place_pin -pin_name clk -layer Metal3 -location [list 0 $die_middle_y] -pin_size {0.72 0.2} -force_to_die_boundary
+  set_io_pin_constraint -pin_names [get_ports {rst_n s_axis_*}] -region left:$core_bottom-$west_top
+  set_io_pin_constraint -pin_names [get_ports {m_axis_*}] -region right:$east_bottom-$core_top
+  set_io_pin_constraint -pin_names [get_ports {scan_*}] -region bottom:$core_left-$south_right
+  place_pins -hor_layers Metal3 -ver_layers Metal2
+} else {
+  # Keep the order and pitch of an earlier abstract on the west and east edges
+  # The pins keep their distance from the clock pin, which sits at the middle of the west edge
+  # to the nearest Metal3 track.
+  source flow/pins.tcl
+  set abstract [abstract_pins $::env(PIN_ORDER_LEF)]
+  set abstract_width 0.0
+  set abstract_height 0.0
+  dict for {name pin} $abstract {
+    set abstract_width [expr {max($abstract_width, [lindex $pin 3])}]
+    set abstract_height [expr {max($abstract_height, [lindex $pin 4])}]
+  }
+  set clock_pin [dict get $abstract clk]
+  set shift [expr {round(($die_middle_y - ([lindex $clock_pin 2] + [lindex $clock_pin 4]) / 2) / 0.42) * 0.42}]
+  set die_right [expr {$core_right + $margin_x}]
+  set south_names {}
+  dict for {name pin} $abstract {
+    lassign $pin layer x1 y1 x2 y2
+    switch [abstract_edge $pin $abstract_width $abstract_height] {
+      west {
+        place_pin -pin_name $name -layer $layer -location [list 0 [expr {($y1 + $y2) / 2 + $shift}]] \
+          -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]] -force_to_die_boundary
+      }
+      east {
+        place_pin -pin_name $name -layer $layer -location [list $die_right [expr {($y1 + $y2) / 2 + $shift}]] \
+          -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]] -force_to_die_boundary
+      }
+      south {
+        lappend south_names [list $name [expr {($x1 + $x2) / 2}]]
+      }
+      default {
+        error "floorplan: pin $name of $::env(PIN_ORDER_LEF) is on the north edge"
+      }
+    }
+  }
+
+  # Spread the scan pins along the south edge in their earlier order
+  # Chain k starts in the k-th of 16 strips and ends in strip k + 8, so its scan_in pin is
+  # aimed at the first strip and its scan_out pin at the second. Placement moves them onto
+  # the ends of the stitched chains.
+  set south_names [lmap entry [lsort -real -index 1 $south_names] {lindex $entry 0}]
+  set strip [expr {$core_width / 16}]
+  set targets {}
+  foreach name $south_names {
+    if {[regexp {^scan_in\[(\d+)\]$} $name -> chain]} {
+      lappend targets [expr {$core_left + ($chain + 0.5) * $strip}]
+    } elseif {[regexp {^scan_out\[(\d+)\]$} $name -> chain]} {
+      lappend targets [expr {$core_left + ($chain + 8.5) * $strip}]
+    } else {
+      lappend targets [expr {[llength $targets] ? [lindex $targets end] : $core_left}]
+    }
+  }
+  set south_stretches [south_free_stretches $core_left $core_right 5.0]
+  place_south_pins $south_names $targets $south_stretches 0.96
+  foreach bterm [$block getBTerms] {
+    if {[llength [$bterm getBPins]] == 0} {
+      error "floorplan: pin [$bterm getName] is not in $::env(PIN_ORDER_LEF)"
+    }
+  }
+}
 
 # Report the derivation
 set report [open $reports/2_floorplan.txt w]
-puts $report "cell area (synthesized)  [format %.0f $cell_area] um2"
+if {$synthesized_area == $cell_area} {
+  puts $report "cell area (synthesized)  [format %.0f $cell_area] um2"
+} else {
+  puts $report "cell area (synthesized)  [format %.0f $synthesized_area] um2"
+  puts $report "tie cells, synthesized   [format %.0f $tie_area] um2, [dict get $tie_pins sg13g2_tielo] low and [dict get $tie_pins sg13g2_tiehi] high pins"
+  puts $report "tie cells, shared        [format %.0f $shared_area] um2, $shared_ties ties of up to $::env(TIE_LOADS) pins"
+  puts $report "cell area, ties shared   [format %.0f $cell_area] um2"
+}
 puts $report "macro area               [format %.0f $macro_area] um2"
 puts $report "target utilization       $utilization"
 puts $report "core area needed         [format %.0f $core_area] um2"

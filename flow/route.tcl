@@ -6,6 +6,7 @@ set threads $::env(NUM_THREADS)
 
 read_db $build/4_cts.odb
 source flow/libraries.tcl
+source flow/region.tcl
 set ::clock_tree_built 1
 source flow/timing.tcl
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
@@ -48,6 +49,7 @@ foreach inst [$block getInsts] {
 }
 puts "Placed $diodes antenna diodes at memory pins"
 global_connect
+join_regions
 detailed_placement
 check_placement -verbose
 
@@ -72,9 +74,14 @@ global_route -guide_file $build/5_route.guide -congestion_iterations 30 \
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 30 -cap_margin 30
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+set setup_margin 0.05
+if {[info exists ::env(ROUTE_SETUP_MARGIN)] && $::env(ROUTE_SETUP_MARGIN) ne ""} {
+  set setup_margin $::env(ROUTE_SETUP_MARGIN)
+}
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin 0.12
 repair_design -slew_margin 30 -cap_margin 30
+join_regions
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
 

@@ -31,15 +31,49 @@ proc share {count parts index} {
 # turn, so every chain starts and ends at the south edge, where the scan ports are.
 set order {}
 set by_x [lsort -integer -index 1 $flops]
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set strip [lrange $by_x [share $flop_count $chain_count $chain] [expr {[share $flop_count $chain_count [expr {$chain + 1}]] - 1}]]
-  set strip_count [llength $strip]
-  for {set column 0} {$column < $columns_per_chain} {incr column} {
-    set members [lrange $strip [share $strip_count $columns_per_chain $column] \
-      [expr {[share $strip_count $columns_per_chain [expr {$column + 1}]] - 1}]]
-    set direction [expr {$column % 2 ? "-decreasing" : "-increasing"}]
-    foreach flop [lsort -integer $direction -index 2 $members] {
-      lappend order [lindex $flop 0]
+set paired [expr {[info exists ::env(SCAN_STRIPS)] && $::env(SCAN_STRIPS) eq "paired"}]
+if {!$paired} {
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set strip [lrange $by_x [share $flop_count $chain_count $chain] [expr {[share $flop_count $chain_count [expr {$chain + 1}]] - 1}]]
+    set strip_count [llength $strip]
+    for {set column 0} {$column < $columns_per_chain} {incr column} {
+      set members [lrange $strip [share $strip_count $columns_per_chain $column] \
+        [expr {[share $strip_count $columns_per_chain [expr {$column + 1}]] - 1}]]
+      set direction [expr {$column % 2 ? "-decreasing" : "-increasing"}]
+      foreach flop [lsort -integer $direction -index 2 $members] {
+        lappend order [lindex $flop 0]
+      }
+    }
+  }
+} else {
+  # Pair strip k with strip k + 8 of sixteen
+  # The scan_in pins lie in the western half and the scan_out pins in the eastern half, in
+  # the order of release 1.x. A chain walks its western strip north in an odd number of
+  # columns, crosses at the north edge and walks its eastern strip south, so both ends lie
+  # at the south edge and every chain has one crossing of half the core's width.
+  set columns_per_strip 5
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set size [expr {[share $flop_count $chain_count [expr {$chain + 1}]] - [share $flop_count $chain_count $chain]}]
+    lappend west_sizes [expr {$size / 2}]
+    lappend east_sizes [expr {$size - $size / 2}]
+  }
+  set strips {}
+  set start 0
+  foreach size [concat $west_sizes $east_sizes] {
+    lappend strips [lrange $by_x $start [expr {$start + $size - 1}]]
+    incr start $size
+  }
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    foreach strip [list [lindex $strips $chain] [lindex $strips [expr {$chain + $chain_count}]]] northward {1 0} {
+      set strip_count [llength $strip]
+      for {set column 0} {$column < $columns_per_strip} {incr column} {
+        set members [lrange $strip [share $strip_count $columns_per_strip $column] \
+          [expr {[share $strip_count $columns_per_strip [expr {$column + 1}]] - 1}]]
+        set direction [expr {($column % 2 == 0) == $northward ? "-increasing" : "-decreasing"}]
+        foreach flop [lsort -integer $direction -index 2 $members] {
+          lappend order [lindex $flop 0]
+        }
+      }
     }
   }
 }
@@ -69,6 +103,60 @@ for {set chain 1} {$chain < $chain_count} {incr chain} {
     set before [lindex $order $position-1]
     set order [lreplace $order $position-1 $position+1 $first_stage $second_stage $before]
   }
+}
+
+# Move the scan pins onto the ends of their chains
+# The pins keep the order of release 1.x along the south edge, and scan_en and scan_mode
+# stay where the floorplan put them.
+if {$paired} {
+  source flow/pins.tcl
+  set targets {}
+  set south_names {}
+  dict for {name pin} [abstract_pins $::env(PIN_ORDER_LEF)] {
+    if {[lindex $pin 2] <= 0.001} {
+      lappend south_names [list $name [expr {([lindex $pin 1] + [lindex $pin 3]) / 2}]]
+    }
+  }
+  set south_names [lmap entry [lsort -real -index 1 $south_names] {lindex $entry 0}]
+  foreach name $south_names {
+    if {[regexp {^scan_(in|out)\[(\d+)\]$} $name -> side chain]} {
+      set members [lrange $order [share $flop_count $chain_count $chain] [expr {[share $flop_count $chain_count [expr {$chain + 1}]] - 1}]]
+      set end [expr {$side eq "in" ? [lindex $members 0] : [lindex $members end]}]
+      lappend targets [expr {double([lindex [$end getLocation] 0]) / $dbu}]
+    } else {
+      set box [[$block findBTerm $name] getBBox]
+      lappend targets [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+    }
+  }
+  set core_box [$block getCoreArea]
+  set stretches [south_free_stretches [expr {double([$core_box xMin]) / $dbu}] [expr {double([$core_box xMax]) / $dbu}] 5.0]
+  set positions [place_south_pins $south_names $targets $stretches 0.96]
+  set pin_report [open $::env(REPORT_DIR)/3_scan_pins.txt w]
+  puts $pin_report [format "%-12s %9s %9s" pin target_um x_um]
+  foreach name $south_names target $targets x $positions {
+    puts $pin_report [format "%-12s %9.2f %9.2f" $name $target $x]
+  }
+
+  # Report the length of each chain, pin to pin
+  puts $pin_report ""
+  puts $pin_report [format "%-6s %7s %10s" chain flops length_um]
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set members [lrange $order [share $flop_count $chain_count $chain] [expr {[share $flop_count $chain_count [expr {$chain + 1}]] - 1}]]
+    set in_box [[$block findBTerm "scan_in\[$chain\]"] getBBox]
+    set out_box [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+    set x [$in_box xMin]
+    set y [$in_box yMin]
+    set length 0
+    foreach inst $members {
+      lassign [$inst getLocation] next_x next_y
+      incr length [expr {abs($next_x - $x) + abs($next_y - $y)}]
+      set x $next_x
+      set y $next_y
+    }
+    incr length [expr {abs([$out_box xMin] - $x) + abs([$out_box yMin] - $y)}]
+    puts $pin_report [format "%-6d %7d %10.0f" $chain [llength $members] [expr {double($length) / $dbu}]]
+  }
+  close $pin_report
 }
 
 proc output_net {inst} {

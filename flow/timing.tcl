@@ -14,6 +14,7 @@ set_false_path -setup -from [get_ports scan_en]
 # and the specification limits it to 90%. Their capture registers get 0.95 ns of setup
 # uncertainty in place of 0.21 ns, so that repair leaves each stage near 6.0 ns whatever
 # the clock skew between its registers. Sign-off reads the functional constraints without this.
+# STAGE_UNCERTAINTY gives a derivative with a lower stage limit its own aim.
 set stage_clock_pins {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   if {[string match u_me_ring.* [get_full_name $pin]] || [string match u_chien_forney.* [get_full_name $pin]]} {
@@ -23,4 +24,8 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 if {[llength $stage_clock_pins] < 2000} {
   error "timing: only [llength $stage_clock_pins] stage register clock pins found"
 }
-set_clock_uncertainty -setup 0.95 $stage_clock_pins
+set stage_uncertainty 0.95
+if {[info exists ::env(STAGE_UNCERTAINTY)] && $::env(STAGE_UNCERTAINTY) ne ""} {
+  set stage_uncertainty $::env(STAGE_UNCERTAINTY)
+}
+set_clock_uncertainty -setup $stage_uncertainty $stage_clock_pins

@@ -3,11 +3,12 @@
 VIEW_SOURCE ?= 6_final
 VIEW_DIR ?= $(BUILD_DIR)/views
 VIEW_ODB = $(BUILD_DIR)/$(VIEW_SOURCE).odb
-VIEW = $(VIEW_DIR)/$(DESIGN)
+VIEW_NAME ?= $(DESIGN)
+VIEW = $(VIEW_DIR)/$(VIEW_NAME)
 VIEW_LEF_WORK = $(BUILD_DIR)/view_lef
 KIT_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 
-export VIEW_SOURCE VIEW_DIR VIEW_LEF_WORK
+export VIEW_SOURCE VIEW_DIR VIEW_LEF_WORK VIEW_NAME
 
 .PHONY: views lef liberty netlist spef sdc view-reports views-self-test
 

@@ -10,6 +10,13 @@ set latency_budget 2.4
 set skew_limit 0.6
 set skew_budget 0.5
 
+# Take a derivative's own targets, which are tighter than the limits
+if {[info exists ::env(CHECK_CLOCK_TARGETS)] && $::env(CHECK_CLOCK_TARGETS) ne ""} {
+  lassign $::env(CHECK_CLOCK_TARGETS) latency_limit skew_limit
+  set latency_budget $latency_limit
+  set skew_budget $skew_limit
+}
+
 note "Clock insertion delay and skew of $database"
 note "Latest arrival of the rising clock at every register and SRAM clock pin, slow corner, propagated clock,"
 note "late derate of the functional SDC; skew is the largest latency less the smallest"
@@ -73,9 +80,9 @@ foreach pin [lrange $unclocked 0 4] {
   note "      $pin"
 }
 result [expr {$sram_pins == [llength $macros]}] "$sram_pins of [llength $macros] SRAM clock pins measured"
-result [expr {$latest <= $latency_limit}] [format "insertion delay %.3f ns (limit %.1f ns, plan budget %.1f ns%s)" \
+result [expr {$latest <= $latency_limit}] [format "insertion delay %.3f ns (limit %g ns, plan budget %g ns%s)" \
   $latest $latency_limit $latency_budget [expr {$latest > $latency_budget ? ", over the budget" : ""}]]
-result [expr {$skew <= $skew_limit}] [format "skew %.3f ns (limit %.1f ns, plan budget %.1f ns%s)" \
+result [expr {$skew <= $skew_limit}] [format "skew %.3f ns (limit %g ns, plan budget %g ns%s)" \
   $skew $skew_limit $skew_budget [expr {$skew > $skew_budget ? ", over the budget" : ""}]]
 
 # List the extremes

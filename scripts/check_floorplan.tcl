@@ -51,6 +51,12 @@ proc near {value target tolerance} {
 
 # Plan targets
 set target_utilization 0.54
+set placed_highest 60
+set compact [expr {[info exists ::env(CHECK_PLAN)] && $::env(CHECK_PLAN) eq "compact"}]
+if {$compact} {
+  set target_utilization 0.60
+  set placed_highest 68
+}
 set target_aspect 1.6
 set target_channel 40.0
 set target_chains 8
@@ -64,7 +70,7 @@ set memories {
   u_frame_ram1 {edge south side middle orient MX facing north}
   u_corr_ram   {edge south side east   orient MX facing north}
 }
-set spare_groups 69
+set spare_groups [expr {$compact ? 68 : 69}]
 set spare_group {
   sg13g2_sdfrbpq_1 1 sg13g2_xnor2_1 1 sg13g2_xor2_1 1 sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_o21ai_1 1
   sg13g2_mux2_1 1 sg13g2_inv_1 1 sg13g2_buf_1 1 sg13g2_tiehi 1 sg13g2_tielo 2
@@ -84,6 +90,9 @@ puts "Checking $database against the floorplan and scan targets"
 
 # Flow settings
 set utilization [flow_setting flow/floorplan.tcl utilization]
+if {[info exists ::env(FLOORPLAN_UTILIZATION)] && $::env(FLOORPLAN_UTILIZATION) ne ""} {
+  set utilization $::env(FLOORPLAN_UTILIZATION)
+}
 set aspect [flow_setting flow/floorplan.tcl aspect]
 set channel [flow_setting flow/floorplan.tcl channel]
 set halo_side [flow_setting flow/floorplan.tcl halo_side]
@@ -167,9 +176,9 @@ if {![file readable $database]} {
     }
   }
   set placed_utilization [expr {100 * ($cell_area + $macro_area) / $core_width / $core_height}]
-  check "utilization placed" [expr {$placed_utilization >= 100 * $target_utilization - 0.5 && $placed_utilization <= 60}] \
-    [format "%.1f %% (%d cells, %.0f um2 of cells, %.0f um2 of macros; at most 60 %% before the clock tree)" \
-      $placed_utilization $cells $cell_area $macro_area]
+  check "utilization placed" [expr {$placed_utilization >= 100 * $target_utilization - 0.5 && $placed_utilization <= $placed_highest}] \
+    [format "%.1f %% (%d cells, %.0f um2 of cells, %.0f um2 of macros; at most %d %% before the clock tree)" \
+      $placed_utilization $cells $cell_area $macro_area $placed_highest]
 
   # Macros by instance
   set found {}
@@ -341,7 +350,7 @@ if {![file readable $database]} {
     if {$name eq "clk" && abs(([$box yMin] + [$box yMax]) / 2.0 - $die_middle) > 0.02 * [$die dy]} {
       lappend problems "not at the middle of the west edge"
     }
-    if {[string match scan_* $name] && [$box xMax] > $scan_limit} {
+    if {!$compact && [string match scan_* $name] && [$box xMax] > $scan_limit} {
       lappend problems "east of the frame banks' west edge"
     }
     if {[string match scan_in* $name]} {
@@ -357,6 +366,32 @@ if {![file readable $database]} {
     incr signal_pins
   }
   check "pin sides and layers" [expr {$misplaced == 0}] "$misplaced of $signal_pins signal ports off their planned edge or layer"
+
+  # Pin order of release 1.x on each edge
+  if {$compact} {
+    source flow/pins.tcl
+    set earlier [abstract_pins $::env(PIN_ORDER_LEF)]
+    set earlier_width 0.0
+    set earlier_height 0.0
+    dict for {name pin} $earlier {
+      set earlier_width [expr {max($earlier_width, [lindex $pin 3])}]
+      set earlier_height [expr {max($earlier_height, [lindex $pin 4])}]
+    }
+    foreach edge {west east south} {
+      set before {}
+      set now {}
+      dict for {name pin} $earlier {
+        if {[abstract_edge $pin $earlier_width $earlier_height] ne $edge} continue
+        lappend before [list $name [expr {$edge eq "south" ? [lindex $pin 1] : [lindex $pin 2]}]]
+        set box [[$block findBTerm $name] getBBox]
+        lappend now [list $name [expr {$edge eq "south" ? [$box xMin] : [$box yMin]}]]
+      }
+      set before [lmap entry [lsort -real -index 1 $before] {lindex $entry 0}]
+      set now [lmap entry [lsort -integer -index 1 $now] {lindex $entry 0}]
+      check "pin order $edge" [expr {$before eq $now && [llength $now] > 0}] \
+        "[llength $now] pins in the order of $::env(PIN_ORDER_LEF)[expr {$before eq $now ? "" : ", found $now"}]"
+    }
+  }
 
   # Scan ports and chains
   check "scan ports" [expr {$scan_inputs == $target_chains && $scan_outputs == $target_chains}] \

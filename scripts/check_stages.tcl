@@ -8,6 +8,10 @@ set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : "$build/v
 set period 6.94
 set share_limit 0.90
 set aim_share 0.87
+if {[info exists ::env(CHECK_STAGE_LIMIT)] && $::env(CHECK_STAGE_LIMIT) ne ""} {
+  set share_limit $::env(CHECK_STAGE_LIMIT)
+  set aim_share [expr {min($aim_share, $share_limit)}]
+}
 
 note "Stage timing of $database"
 note "A stage is a group of registers: each ring cell (u_me_ring.g_cell\[i\]), the closure (u_me_ring.closure*),"

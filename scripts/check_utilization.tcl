@@ -7,6 +7,9 @@ set database [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$build
 set target 54.0
 set lowest 50.0
 set highest 60.0
+if {[info exists ::env(CHECK_UTILIZATION)] && $::env(CHECK_UTILIZATION) ne ""} {
+  lassign $::env(CHECK_UTILIZATION) target lowest highest
+}
 
 note "Utilization of $database"
 note "Area of standard cells and macros (filler and decap cells left out) over the core area. The core is sized"

@@ -6,7 +6,7 @@
 SCAN_NETLIST ?= $(BUILD_DIR)/6_final.v
 XPROP_NETLISTS ?= $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/6_final.v
 TIMING_ODB ?= $(BUILD_DIR)/6_final.odb
-TIMING_SPEF ?= $(BUILD_DIR)/views/$(DESIGN)_slow.spef
+TIMING_SPEF ?= $(BUILD_DIR)/views/$(VIEW_NAME)_slow.spef
 PLACED_ODB ?= $(BUILD_DIR)/3_place.odb
 CHECK_THREADS ?= 4
 CHECK_LIMIT ?= timeout 3600
@@ -17,7 +17,7 @@ OWN_CHECK_TARGETS = check-scan check-xprop check-clock check-stages check-fanout
 OWN_CHECKS += own-checks clock-power
 
 .PHONY: own-checks clock-power clock-power-estimate own-checks-self-test $(OWN_CHECK_TARGETS) $(addsuffix -self-test,$(OWN_CHECK_TARGETS)) \
-  check-floorplan-self-test spares-map synth-compare
+  check-floorplan-self-test spares-map synth-compare check-ties check-ties-self-test check-rule-spacing check-rule-spacing-self-test
 
 # Run every check, also after a failure
 own-checks:
@@ -120,6 +120,35 @@ check-spares: $(FINAL_ODB)
 	  $(CHECK_RUN) -log $(LOG_DIR)/check_spares.log scripts/check_floorplan.tcl
 
 check-spares-self-test: check-floorplan-self-test
+
+# Count the tie cells by unit, with each tie net's loads and span
+check-ties: $(FINAL_ODB)
+	CHECK_ODB=$(FINAL_ODB) $(CHECK_RUN) -log $(LOG_DIR)/check_ties.log scripts/check_ties.tcl
+
+check-ties-self-test: $(FINAL_ODB)
+	@mkdir -p $(SELF_TEST_DIR)
+	SELF_TEST=1 REPORT_DIR=$(SELF_TEST_DIR) CHECK_ODB=$(FINAL_ODB) $(CHECK_RUN) scripts/check_ties.tcl
+	! REPORT_DIR=$(SELF_TEST_DIR) CHECK_ODB=$(SELF_TEST_DIR)/missing.odb $(CHECK_RUN) scripts/check_ties.tcl
+
+# Measure every neighbour of the clock nets with the double-spacing rule
+# RULE_START_ODB is a database that must fail without the list of exceptions, release 1.3's final one.
+RULE_EXCEPTIONS ?= scripts/rule_spacing_exceptions.txt
+RULE_START_ODB ?= build/$(DESIGN)/6_final.odb
+RULE_RUN = $(CHECK_LIMIT) $(OPENROAD) -exit -no_init -no_splash -threads $(CHECK_THREADS) -python scripts/check_rule_spacing.py
+check-rule-spacing: $(FINAL_ODB)
+	CHECK_ODB=$(FINAL_ODB) CHECK_EXCEPTIONS=$(RULE_EXCEPTIONS) CHECK_REPORT=$(REPORT_DIR)/check_rule_spacing.txt \
+	  $(RULE_RUN) 2>&1 | tee $(LOG_DIR)/check_rule_spacing.log
+
+check-rule-spacing-self-test: $(FINAL_ODB) $(RULE_START_ODB)
+	@mkdir -p $(SELF_TEST_DIR)
+	SELF_TEST=1 CHECK_ODB=$(FINAL_ODB) CHECK_EXCEPTIONS=$(RULE_EXCEPTIONS) \
+	  CHECK_REPORT=$(SELF_TEST_DIR)/check_rule_spacing_self_test.txt $(RULE_RUN) > $(SELF_TEST_DIR)/check_rule_spacing_self_test.log 2>&1
+	! CHECK_ODB=$(RULE_START_ODB) CHECK_REPORT=$(SELF_TEST_DIR)/check_rule_spacing_start.txt $(RULE_RUN) \
+	  > $(SELF_TEST_DIR)/check_rule_spacing_start.log 2>&1
+	grep -m 1 '^FAIL' $(SELF_TEST_DIR)/check_rule_spacing_start.txt
+	! CHECK_ODB=$(SELF_TEST_DIR)/missing.odb CHECK_REPORT=$(SELF_TEST_DIR)/check_rule_spacing_missing.txt $(RULE_RUN) \
+	  > $(SELF_TEST_DIR)/check_rule_spacing_missing.log 2>&1
+	@echo "check-rule-spacing-self-test: PASS, the check failed on a wire added beside a rule net, on $(RULE_START_ODB) without exceptions and on a missing database"
 
 # Change one gate of the input unit in a scratch copy of the RTL, synthesize it, and compare
 # the two netlists unit by unit; nothing outside u_input may differ, and the same comparison

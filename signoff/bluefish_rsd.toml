@@ -1,4 +1,4 @@
-include = ["signoff/bluefish_rsd.limits.toml", "signoff/bluefish_rsd.setup.toml"]
+include = ["signoff/bluefish_rsd.limits.toml", "signoff/bluefish_rsd.setup.toml", "signoff/bluefish_rsd.power.toml"]
 design = "design.json"
 patience = 4
 

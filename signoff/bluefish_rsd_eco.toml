@@ -1,5 +1,5 @@
 # Release 1.4: release 1.3's layout with the trial-count change flag, by metal and vias alone
-include = ["signoff/bluefish_rsd.limits.toml", "signoff/bluefish_rsd.setup.toml"]
+include = ["signoff/bluefish_rsd.limits.toml", "signoff/bluefish_rsd.setup.toml", "signoff/bluefish_rsd.power.toml"]
 design = "eco/design.json"
 patience = 4
 

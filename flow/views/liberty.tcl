@@ -2,6 +2,7 @@
 
 set design $::env(DESIGN)
 set views $::env(VIEW_DIR)
+set view_name $::env(VIEW_NAME)
 set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
 set source $::env(BUILD_DIR)/$::env(VIEW_SOURCE).odb
@@ -17,7 +18,7 @@ foreach macro $::env(MACROS) {
   read_liberty $kit/sg13g2_sram/lib/${macro}_$memory_corner.lib
 }
 read_db $source
-read_spef $views/${design}_$corner.spef
+read_spef $views/${view_name}_$corner.spef
 report_parasitic_annotation
 
 # Read the constraints of this mode as the routed macro was timed, less the port driving cell
@@ -45,4 +46,4 @@ report_worst_slack -min -digits 3
 # Each library has its own name, while the cell keeps the macro's name to match the abstract
 # and the chip netlist.
 puts "Writing the $mode timing view of $source at the $corner corner"
-write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design $views/${design}_${mode}_$corner.lib
+write_timing_model -library_name ${view_name}_${mode}_$corner -cell_name $design $views/${view_name}_${mode}_$corner.lib

@@ -2,6 +2,7 @@
 
 set design $::env(DESIGN)
 set views $::env(VIEW_DIR)
+set view_name $::env(VIEW_NAME)
 set source $::env(BUILD_DIR)/$::env(VIEW_SOURCE).odb
 
 puts "Writing the netlist of $source"
@@ -25,4 +26,4 @@ foreach lib [[ord::get_db] getLibs] {
 puts "Leaving out [llength $physical] physical-only masters: $physical"
 
 file mkdir $views
-write_verilog -remove_cells $physical $views/$design.v
+write_verilog -remove_cells $physical $views/$view_name.v

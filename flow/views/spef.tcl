@@ -2,6 +2,7 @@
 
 set design $::env(DESIGN)
 set views $::env(VIEW_DIR)
+set view_name $::env(VIEW_NAME)
 set source $::env(BUILD_DIR)/$::env(VIEW_SOURCE).odb
 set stage [lindex [split $::env(VIEW_SOURCE) _] 0]
 
@@ -13,7 +14,7 @@ if {$stage < 5} {
   puts "Estimating the parasitics of $source, which is not routed"
   read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-  estimate_parasitics -placement -spef_file $views/$design.spef
+  estimate_parasitics -placement -spef_file $views/$view_name.spef
 } else {
   # Restore the kit's cut resistances
   # The flow's setRC.tcl writes its own via estimates into the database, and extraction takes
@@ -36,5 +37,5 @@ if {$stage < 5} {
   puts "Extracting the parasitics of $source"
   define_process_corner -ext_model_index 0 nominal
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-  write_spef $views/$design.spef
+  write_spef $views/$view_name.spef
 }

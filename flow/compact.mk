@@ -1,0 +1,95 @@
+# Release 2.0: the compact derivative, level bluefish_rsd_c
+#
+# The derivative is release 1.4's function, the RTL of release 1.3 with the patches of eco/,
+# which the ECO rules copy to ECO_SRC. It runs the flow of release 1.3 in a folder of its own
+# with the settings below, and none of them reaches a 1.x build.
+
+ifndef COMPACT_CHILD
+
+COMPACT_LEVEL = $(DESIGN)_c
+COMPACT_DIR ?= build/$(COMPACT_LEVEL)
+COMPACT_CONFIG = signoff/$(COMPACT_LEVEL).toml
+COMPACT_OUT ?= build/signoff/$(COMPACT_LEVEL)
+
+# Derivative settings
+# The core is sized at 60% from the synthesized cells with the ties shared, eight constant pins
+# a tie within 60 um. The pins keep release 1.x's order. The output unit gets a region at the
+# east edge, the input unit one at the west edge, and the ring one at the centre at half
+# density, and the scan chains end at spread scan pins. Setup is repaired at global route to a
+# margin of 0.6 ns and in the ECO round to +0.55 ns, for the derivative's target of +0.49 ns.
+# The ring and Chien-Forney capture registers get 0.65 ns of setup uncertainty, so that with
+# those margins their stages are aimed at 82% of the period against the limit of 85%.
+COMPACT_SETTINGS = FLOORPLAN_UTILIZATION=0.60 FLOORPLAN_CORE=sized TIE_LOADS=8 TIE_REACH=60 \
+  PIN_ORDER_LEF=views/$(DESIGN).lef OUTPUT_REGION=0.45 INPUT_REGION=0.50 RING_REGION="0.50 0.50" SCAN_STRIPS=paired \
+  ROUTE_SETUP_MARGIN=0.6 ECO_SETUP_TARGET=0.55 STAGE_UNCERTAINTY=0.65
+
+COMPACT_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) COMPACT_CHILD=1 ECO_CHILD=1 BUILD_DIR=$(COMPACT_DIR) \
+  REPORT_DIR=$(COMPACT_DIR)/reports LOG_DIR=$(COMPACT_DIR)/logs STAMP_DIR=$(COMPACT_DIR)/stamps \
+  RTL_FILES="$(ECO_RTL)" SIGNOFF_OUT=$(COMPACT_OUT) SIGNOFF_CONFIG=$(COMPACT_CONFIG) VIEW_NAME=$(COMPACT_LEVEL) \
+  $(COMPACT_SETTINGS)
+
+# Targets of the derivative's own checks
+COMPACT_CHECKS = CHECK_PLAN=compact CHECK_CLOCK_TARGETS="1.76 0.357" CHECK_STAGE_LIMIT=0.85 CHECK_UTILIZATION="60 56 66"
+
+.PHONY: compact-feed-points compact-synth compact-place compact-route compact-build compact-views compact-bench \
+  compact-signoff-run compact-own-checks compact-self-tests compact-signoff ci-compact
+
+compact-synth: eco-src
+	$(COMPACT_MAKE) synth
+
+compact-place: eco-src
+	$(COMPACT_MAKE) synth-units
+	$(COMPACT_MAKE) place
+
+compact-route: compact-place
+	$(COMPACT_MAKE) route
+
+compact-build: compact-place
+	$(COMPACT_MAKE) gds
+
+# Hand-off views, named after the level, and the GDS under the same name
+compact-views: compact-build
+	$(COMPACT_MAKE) -k views $(COMPACT_CHECKS)
+	cp $(COMPACT_DIR)/6_final.gds $(COMPACT_DIR)/views/$(COMPACT_LEVEL).gds
+
+# Bench checks of the derivative's configuration, as CI runs them
+compact-bench: eco-src
+	$(SIGNOFF) run $(COMPACT_CONFIG) --only lock,design,bench -j $(NUM_THREADS) --out build/signoff/compact_bench
+
+compact-signoff-run:
+	@mkdir -p $(COMPACT_DIR)/logs
+	$(SIGNOFF) run $(COMPACT_CONFIG) -j $(NUM_THREADS) --out $(COMPACT_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(COMPACT_DIR)/logs/signoff.log
+
+# Own checks on the derivative's layout, with its own targets
+compact-own-checks:
+	$(COMPACT_MAKE) -k own-checks clock-power check-ties check-rule-spacing $(COMPACT_CHECKS)
+
+# Show that the derivative's own checks fail on broken inputs
+compact-self-tests:
+	$(COMPACT_MAKE) -k check-ties-self-test check-rule-spacing-self-test check-floorplan-self-test \
+	  $(COMPACT_CHECKS)
+
+# Build, views, sign-off and own checks of the derivative
+compact-signoff:
+	status=0; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) compact-views || status=1; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) compact-signoff-run || status=1; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k compact-own-checks compact-self-tests || status=1; \
+	exit $$status
+
+# CI: lock, design and bench of the derivative's configuration, then its placement with the
+# floorplan check and the early sign-off run
+ci-compact: compact-bench compact-place
+	$(COMPACT_MAKE) -k check-floorplan signoff-early $(COMPACT_CHECKS)
+
+# Supply feed points of the derivative's outline, committed as signoff/$(COMPACT_LEVEL).power.toml
+compact-feed-points: eco-src
+	$(COMPACT_MAKE) pdn
+	FEED_ODB=$(COMPACT_DIR)/2_2_pdn.odb FEED_TOML=signoff/$(COMPACT_LEVEL).power.toml \
+	  $(OPENROAD) -exit -no_init -no_splash -python scripts/feed_points.py
+
+# Any target of the flow on the derivative's folder, such as compact-run-floorplan
+compact-run-%: eco-src
+	$(COMPACT_MAKE) $*
+
+endif
