@@ -9,7 +9,9 @@ review, of the interface text of the short-packet count change of release 1.2, g
 four. It found faults in the wording only, and the table gives each with the wording that replaced
 it. A sixth review, of the synthesis per unit, the spare cells and the SRAM clock's delay stage of
 release 1.3, gave the next eight. A seventh review, of the trial-count change flag of release 1.4
-and the plan of its metal-only ECO, gave the last four.
+and the plan of its metal-only ECO, gave the next four. An eighth review, of the plan of the
+compact derivative of release 2.0, worked its cases on the derivative's first placement and gave
+the last six.
 Every case was fixed in the specification or answered in the table. Bench runs are named by their
 ``+test`` name, and flow runs by their row in the table of runs.
 
@@ -278,3 +280,47 @@ Every case was fixed in the specification or answered in the table. Bench runs a
        a short packet gives no result. The specification's sentences are corrected. trial_flag
        gained a scenario with a short packet after a change.
      - trial_flag
+   * - The plan counted 699 shared ties, but placement gave 855, and the 68 spare groups add 204
+       more, 1,059 tie cells against the target of fewer than 1,000. The tie check counted only
+       the shared ones.
+     - serious
+     - The check counts every tie cell, the spare groups' included. The reach is 60 um, and the
+       SRAM inputs on tie nets get no antenna diode, so each counts once. Placement now gives
+       723 shared ties, 927 in all.
+     - tie check on the final database, r30 trial F
+   * - Legalization after the tie step moved a load of ``tie_hi_9`` in the output region to
+       60.6 um from its tie, against the reach of 50 um, and the output region held its cells
+       at 55.9%, above its planned density.
+     - serious
+     - The ties are shared once placement is legal, within 10 um less than the reach, and the
+       new ties are legalized in the gaps. The output region is planned at 45%.
+     - tie check on the placed and final databases
+   * - The route stage's margin of 0.6 ns and the ECO round's target of +0.55 ns are timed on top
+       of the stage uncertainty of 1.25 ns, so the ring and Chien-Forney stages were aimed at
+       73% of the period, not 82%, and repair would upsize against a power margin of 0.69 mW.
+     - serious
+     - The stage uncertainty is 0.65 ns, so that with the margins the stages are aimed at 82%
+       and 81% of the period.
+     - stage check of the final database
+   * - The exclusive ring region at the core's centre pushed the input unit to the east half,
+       ``s_axis_tready_reg`` 1,170 um from its pin, and split the Chien-Forney unit round the
+       ring.
+     - serious
+     - The ring has no region, and the input unit has one at the west edge. The ring's loop is
+       3.40 mm against 3.02 mm in release 1.3, and the README lists it as open.
+     - r30 trials E and F
+   * - The rule spacing check excused every neighbour within 2 um of a rule net's own pins, wider
+       than the router's taper of three tracks (1.26 um on Metal1, 1.44 um on Metal2). Four of
+       release 1.3's Metal2 neighbours lie 1.48 to 1.81 um from the pin.
+     - minor
+     - The windows are 1.3 um on Metal1 and 1.5 um on Metal2, and any other close neighbour must
+       be listed by place.
+     - rule spacing check of the final database
+   * - Only 419 um of the south edge lie outside the macros, so 10 of the 16 chain ends stand
+       above a macro, and the farthest scan pin lies 227 um from its chain's end.
+     - minor
+     - Not fixed. The chains keep strips of equal flop count, which balances them, and each pin
+       takes the nearest free place. Placement lists each pin's target and place in
+       ``3_scan_pins.txt``, and the README gives the farthest.
+     - scan pin report of the placed database
+

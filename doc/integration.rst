@@ -226,6 +226,61 @@ Note these limits of the views:
 * No timing view has arcs for ``scan_en`` or ``scan_mode``, so the change between shift and
   capture can only be timed flat.
 
+The compact derivative (release 2.0)
+------------------------------------
+
+The derivative ``bluefish_rsd_c`` has release 1.4's function in a smaller outline. Its abstract
+keeps the macro name ``bluefish_rsd``, so a chip uses either release 1.4's abstract or the
+derivative's, never both. Its views are written by ``make compact-views`` into
+``build/bluefish_rsd_c/views/`` as ``bluefish_rsd_c.lef``, ``bluefish_rsd_c_func_slow.lib`` and so
+on, and its layout is ``bluefish_rsd_c.gds`` there. The LEF and the four Liberty files are also
+committed in ``views/``.
+
+The outline is 1538.88 x 975.24 um, with its origin at the lower left corner, and the macro is
+placed in R0 as release 1.x is. The pins keep release 1.x's edges, layers, order and pitch.
+
+===============================================  ==============  =========  ===========================
+Pins                                             Edge            Layer      Position (um)
+===============================================  ==============  =========  ===========================
+``clk``                                          west            Metal3     y = 487.62
+``rst_n``, ``s_axis_*``                          west            Metal3     y = 481.3 to 494.8
+``m_axis_*``                                     east            Metal3     y = 483.0 to 492.2
+``scan_in[0]`` to ``scan_in[7]``                 south           Metal2     x = 11.0, 89.8, 168.5, 263.5,
+                                                                            325.9, 326.9, 754.6, 755.5
+``scan_out[0]`` to ``scan_out[7]``               south           Metal2     x = 783.4, 1211.0, 1212.0,
+                                                                            1246.6, 1282.1, 1283.0,
+                                                                            1284.0, 1285.0
+``scan_en``, ``scan_mode``                       south           Metal2     x = 1285.9 and 1286.9
+``VDD``, ``VSS``                                 over the core   TopMetal1  upright stripes, see below
+===============================================  ==============  =========  ===========================
+
+The supply stripes keep release 1.x's pitch and offsets, 2.2 um wide, and span the core from
+y = 11.1 to 964.1 um.
+
+=====  ===================================================================
+Net    Stripe centres (x, um)
+=====  ===================================================================
+VDD    66.78 + 75.6 k for k = 0 to 19, so 20 stripes up to 1503.18
+VSS    28.98 + 75.6 k for k = 0 to 19, so 20 stripes up to 1465.38
+=====  ===================================================================
+
+The IR-drop figure of the derivative assumes chip straps as for release 1.x, a VDD strap at
+y = 50, 150, ... 950 um and a VSS strap at y = 100, 200, ... 900 um, each crossing every stripe of
+its net, which gives 200 feed points for VDD and 180 for VSS.
+
+For an integrator the derivative differs from release 1.4 in these points:
+
+* The outline is 1538.88 x 975.24 um in place of 1649.28 x 1043.28 um, and every pin stands at
+  other coordinates. The clock pin is again at the middle of the west edge.
+* The scan pins are spread along the south edge, and each chain ends near its pins. The chains
+  hold 634 or 635 flops, and every flop of the design is in a chain, the four flops of the
+  trial-count flag among them. Capture patterns need no mask for ``status_beat1[5]_reg``.
+* The supply stripes stop at x = 1503.18 um (VDD) and 1465.38 um (VSS), so the chip's straps
+  over the macro have 20 stripes of each net to land on.
+* The timing views are the derivative's own. Its clock insertion delay and skew differ from
+  release 1.4's, so the deframer's and demodulator's flops see other clock-to-output and setup
+  figures at the ports.
+
 Changes since release 1.3
 -------------------------
 

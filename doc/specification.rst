@@ -660,26 +660,37 @@ Macro               Place (um)                     Orientation  Channel to the w
 ``u_corr_ram``      (1292.00, 11.34) south-east    MX           86.1 um
 ==================  =============================  ===========  ==========================
 
-Two exclusive placement regions hold the units whose wires matter most. The output unit's
-cells and the 12 output port registers share a region of 78.24 x 450 um at the east edge,
-centred on the output pins, whose width holds the unit's 19,700 um2 of cells at 55% density.
-The ring's cells and its closure share a region of 1.6:1 at the core's centre at 50% density,
-about 790 x 494 um, so that the loop of eight cells and the closure stays short. Buffers that
-repair and the clock tree add join a region when every other cell on their nets is a member,
-because the detailed placer would otherwise move them out. Spare groups that the lattice puts
-inside a region join it.
+Two exclusive placement regions hold the units at the ports. The output unit's cells and the 12
+output port registers share a region at the east edge, centred on the output pins, and the input
+unit's cells and ``s_axis_tready_reg`` share one at the west edge, centred on the input pins.
+Each holds its cells at 45% (output) or 50% (input) density and is 1.5 times as tall as it is
+wide, which keeps the unit's own nets short. A cell that repair or the clock tree adds joins a
+region when every load on its outputs is a member, or when it was placed inside the region (a
+trunk buffer of the clock tree, for example), because the detailed placer would otherwise move
+it out, away from its loads. Spare groups that the lattice puts inside a region join it.
+
+The ring is left to the placer. Its loop, from cell 0 through cell 7 and the closure back to
+cell 0, is measured as the sum of the distances between the median places of its nine parts.
+An exclusive region for the ring at the core's centre shortened the loop from about 3.4 mm to
+1.9 mm, but every unit then had to be placed round it. The paths between the input and the
+output unit and the ring's own update paths lost 0.3 to 0.8 ns at placement, so the derivative
+has no ring region (run r30 gives the trials).
 
 Tie cells
 ~~~~~~~~~
 
-After global placement every tie outside the spare groups is removed and its constant pins are
-grouped by level and region. Each new tie serves at most 8 pins within 50 um (Manhattan, from
-the tie's pin to each load pin). Eight is the Liberty's default fanout limit, which sign-off
-applies to tie outputs, and an SRAM input counts twice because routing puts an antenna diode
-beside it. The 50 um keep the worst tie net, eight RESET_B pins (39 fF) and a star of eight
-50 um wires (80 fF at 0.2 fF/um), under half the 0.3 pF capacitance limit. The groups are formed
-within 35 um, because legalization and repair moved loads up to 11 um. The tie check counts the
-ties on the final database by unit and gives each tie net's loads and span.
+Once placement is legal, every tie outside the spare groups is removed and its constant pins are
+grouped by level and region. Each new tie serves at most 8 pins within 60 um (Manhattan, from
+the tie's pin to each load pin), and the new ties are legalized in the gaps that the old ones
+leave. Eight is the Liberty's default fanout limit, which sign-off applies to tie outputs. Routing
+puts an antenna diode beside every SRAM input of release 1.3, but none beside an SRAM input on a
+tie net in the derivative, because the tie's own output diffusion on the same short net
+discharges it, so an SRAM input counts once. The 60 um keep the
+worst tie net, eight RESET_B pins (39 fF) and a star of eight 60 um wires (96 fF at 0.2 fF/um),
+under half the 0.3 pF capacitance limit. The groups are formed within 50 um, which leaves 10 um
+for the moves of legalization, the clock tree and routing. The 68 spare groups keep their three
+ties each, 204 in all, and the target of fewer than 1,000 ties counts them. The tie check counts
+the ties on the final database by unit and gives each tie net's loads and span.
 
 Pins and scan chains
 ~~~~~~~~~~~~~~~~~~~~
@@ -709,8 +720,9 @@ routing, but it routes a rule net with the default width and spacing within thre
 each of its pins (its taper), which the router does not let a script change. The rule spacing
 check therefore measures every neighbour of every rule net on the final database and fails on
 any that is closer than the rule and not listed. Its list of exceptions holds two kinds, a
-Metal1 or Metal2 neighbour within 2 um of the rule net's own driver or sink pins, and nothing
-else. On release 1.3's final database the check without exceptions finds 1,483 close
+Metal1 neighbour within 1.3 um and a Metal2 neighbour within 1.5 um of the rule net's own driver
+or sink pins, which cover the taper's three tracks (1.26 um and 1.44 um), and every other close
+neighbour is listed by place. On release 1.3's final database the check without exceptions finds 1,483 close
 neighbours, every one of them at such a pin.
 
 The derivative's own targets are tighter than the limits: insertion delay at most 1.76 ns, skew

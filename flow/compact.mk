@@ -13,20 +13,21 @@ COMPACT_OUT ?= build/signoff/$(COMPACT_LEVEL)
 
 # Derivative settings
 # The core is sized at 60% from the synthesized cells with the ties shared, eight constant pins
-# a tie within 60 um. The pins keep release 1.x's order. The output unit gets a region at the
-# east edge, the input unit one at the west edge, and the ring one at the centre at half
-# density, and the scan chains end at spread scan pins. Setup is repaired at global route to a
-# margin of 0.6 ns and in the ECO round to +0.55 ns, for the derivative's target of +0.49 ns.
-# The ring and Chien-Forney capture registers get 0.65 ns of setup uncertainty, so that with
-# those margins their stages are aimed at 82% of the period against the limit of 85%.
-COMPACT_SETTINGS = FLOORPLAN_UTILIZATION=0.60 FLOORPLAN_CORE=sized TIE_LOADS=8 TIE_REACH=60 \
-  PIN_ORDER_LEF=views/$(DESIGN).lef OUTPUT_REGION=0.45 INPUT_REGION=0.50 RING_REGION="0.50 0.50" SCAN_STRIPS=paired \
-  ROUTE_SETUP_MARGIN=0.6 ECO_SETUP_TARGET=0.55 STAGE_UNCERTAINTY=0.65
+# a tie within 60 um, and the memory inputs on tie nets get no antenna diode. The pins keep
+# release 1.x's order. The output unit gets a region at the east edge and the input unit one at
+# the west edge, and the scan chains end at spread scan pins. Setup is repaired at global route
+# to a margin of 0.6 ns and in the ECO round to +0.55 ns, for the derivative's target of
+# +0.49 ns, and clock nets more than 0.34 ns early get a buffer, for the skew target of 0.357 ns.
+# The ring and Chien-Forney capture registers get 0.65 ns of setup uncertainty, so
+# that with those margins their stages are aimed at 82% of the period against the limit of 85%.
+COMPACT_SETTINGS = FLOORPLAN_UTILIZATION=0.60 FLOORPLAN_CORE=sized TIE_LOADS=8 TIE_REACH=60 TIE_DIODES=0 \
+  PIN_ORDER_LEF=views/$(DESIGN).lef OUTPUT_REGION=0.45 INPUT_REGION=0.50 SCAN_STRIPS=paired \
+  ROUTE_SETUP_MARGIN=0.6 ECO_SETUP_TARGET=0.55 ECO_CLOCK_SKEW=0.34 STAGE_UNCERTAINTY=0.65
 
 COMPACT_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) COMPACT_CHILD=1 ECO_CHILD=1 BUILD_DIR=$(COMPACT_DIR) \
   REPORT_DIR=$(COMPACT_DIR)/reports LOG_DIR=$(COMPACT_DIR)/logs STAMP_DIR=$(COMPACT_DIR)/stamps \
   RTL_FILES="$(ECO_RTL)" SIGNOFF_OUT=$(COMPACT_OUT) SIGNOFF_CONFIG=$(COMPACT_CONFIG) VIEW_NAME=$(COMPACT_LEVEL) \
-  $(COMPACT_SETTINGS)
+  VIEW_DIR=$(COMPACT_DIR)/views VIEW_LEF_WORK=$(COMPACT_DIR)/view_lef $(COMPACT_SETTINGS)
 
 # Targets of the derivative's own checks
 COMPACT_CHECKS = CHECK_PLAN=compact CHECK_CLOCK_TARGETS="1.76 0.357" CHECK_STAGE_LIMIT=0.85 CHECK_UTILIZATION="60 56 66"

@@ -57,13 +57,49 @@ set hold [expr {min([dict get $before hold_slow], [dict get $before hold_fast])}
 set slews [dict get $before slews]
 set capacitances [dict get $before capacitances]
 
+# Find the clock nets that come early
+# With ECO_CLOCK_SKEW set, a clock net whose sinks all lie more than that skew before the
+# latest register or SRAM clock pin gets a buffer in front of them, so that the skew over
+# those pins meets a derivative's target. The tree's balancing can only speed a group up.
+set early_nets {}
+if {[info exists ::env(ECO_CLOCK_SKEW)] && $::env(ECO_CLOCK_SKEW) ne ""} {
+  source flow/clock_latency.tcl
+  set arrivals {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set latency [clock_latency $pin]
+    if {$latency ne ""} {
+      lappend arrivals [list $latency $pin]
+    }
+  }
+  set latest [tcl::mathfunc::max {*}[lmap entry $arrivals {lindex $entry 0}]]
+  set early {}
+  foreach entry $arrivals {
+    lassign $entry latency pin
+    if {$latency < $latest - $::env(ECO_CLOCK_SKEW)} {
+      dict lappend early [get_full_name [$pin net]] [get_full_name $pin]
+    }
+  }
+  dict for {net pins} $early {
+    set loads [lmap iterm [[$block findNet [string map {[ \\[ ] \\]} $net]] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set iterm
+    }]
+    if {[llength $loads] == [llength $pins]} {
+      dict set early_nets $net $pins
+    }
+  }
+  puts [format "ECO: latest clock arrival %.3f ns, %d early pins, %d clock nets to delay" $latest \
+    [llength [concat {*}[dict values $early]]] [dict size $early_nets]]
+}
+
 # ECO_SETUP_TARGET gives a derivative a setup target above zero
 set setup_target 0.0
 if {[info exists ::env(ECO_SETUP_TARGET)] && $::env(ECO_SETUP_TARGET) ne ""} {
   set setup_target $::env(ECO_SETUP_TARGET)
 }
 set repair [expr {$::env(ECO_REPAIR) eq "1"}]
-set timing_repair [expr {$repair && ($setup < $setup_target || $hold < 0 || $slews > 0 || $capacitances > 0)}]
+set timing_repair [expr {$repair && ($setup < $setup_target || $hold < 0 || $slews > 0 || $capacitances > 0
+  || [dict size $early_nets] > 0)}]
 set rerouted 0
 set markers 0
 set rounds 0
@@ -106,13 +142,24 @@ if {$timing_repair} {
   puts "ECO: released the wires of [dict size $released] nets on failing paths"
 
   global_route -start_incremental
+
+  # Delay the early clock nets by one buffer beside their first sink
+  set index 0
+  dict for {net pins} $early_nets {
+    lassign [[sta::sta_to_db_inst [[get_pins [lindex $pins 0]] instance]] getLocation] x y
+    set name clock_early_[incr index]
+    insert_buffer -buffer_cell sg13g2_buf_1 -net [get_nets $net] -load_pins [get_pins $pins] \
+      -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
+      -buffer_name $name -net_name ${name}_net
+    puts "ECO: $name delays [llength $pins] clock pins of $net"
+  }
   if {$slews > 0 || $capacitances > 0} {
     repair_design -slew_margin 20 -cap_margin 20
   }
   if {$setup < $setup_target} {
     repair_timing -setup -setup_margin $setup_margin
   }
-  if {$hold < 0} {
+  if {$hold < 0 || [dict size $early_nets] > 0} {
     repair_timing -hold -hold_margin 0.05
   }
 

@@ -278,12 +278,7 @@ if {![info exists ::env(PIN_ORDER_LEF)] || $::env(PIN_ORDER_LEF) eq ""} {
   # to the nearest Metal3 track.
   source flow/pins.tcl
   set abstract [abstract_pins $::env(PIN_ORDER_LEF)]
-  set abstract_width 0.0
-  set abstract_height 0.0
-  dict for {name pin} $abstract {
-    set abstract_width [expr {max($abstract_width, [lindex $pin 3])}]
-    set abstract_height [expr {max($abstract_height, [lindex $pin 4])}]
-  }
+  lassign [abstract_size $abstract] abstract_width abstract_height
   set clock_pin [dict get $abstract clk]
   set shift [expr {round(($die_middle_y - ([lindex $clock_pin 2] + [lindex $clock_pin 4]) / 2) / 0.42) * 0.42}]
   set die_right [expr {$core_right + $margin_x}]

@@ -26,16 +26,15 @@ SHIFT_SDC ?= constraints/shift.sdc
 export DESIGN BUILD_DIR REPORT_DIR NUM_THREADS PDK_ROOT FLOW_HOME RTL_FILES MACROS FUNC_SDC SHIFT_SDC
 
 # Settings of a derivative, all unset for release 1.3
-# FLOORPLAN_UTILIZATION and FLOORPLAN_CORE size the core, TIE_LOADS and TIE_REACH share the
-# ties, PIN_ORDER_LEF gives the pin order of an earlier abstract, OUTPUT_REGION the density of
-# the output unit's region, INPUT_REGION that of the input unit, RING_REGION that of the ring and
-# its place, and SCAN_STRIPS=paired the chains that
-# end at spread scan pins. ROUTE_SETUP_MARGIN and ECO_SETUP_TARGET aim the setup repair of routing
-# and of the ECO round above release 1.3's, and STAGE_UNCERTAINTY sets the stage aim.
-DERIVATIVE_SETTINGS = FLOORPLAN_UTILIZATION FLOORPLAN_CORE TIE_LOADS TIE_REACH PIN_ORDER_LEF OUTPUT_REGION INPUT_REGION RING_REGION \
-  SCAN_STRIPS ROUTE_SETUP_MARGIN ECO_SETUP_TARGET STAGE_UNCERTAINTY
+# FLOORPLAN_UTILIZATION and FLOORPLAN_CORE size the core. TIE_LOADS and TIE_REACH share the ties,
+# and TIE_DIODES=0 keeps antenna diodes off the memory inputs on tie nets. PIN_ORDER_LEF gives
+# the pin order of an earlier abstract. OUTPUT_REGION and INPUT_REGION give the densities of the
+# output and input units' regions, and SCAN_STRIPS=paired the chains that end at spread scan pins. ROUTE_SETUP_MARGIN and
+# ECO_SETUP_TARGET aim the setup repair of routing and of the ECO round above release 1.3's, and
+# STAGE_UNCERTAINTY sets the stage aim.
+DERIVATIVE_SETTINGS = FLOORPLAN_UTILIZATION FLOORPLAN_CORE TIE_LOADS TIE_REACH TIE_DIODES PIN_ORDER_LEF OUTPUT_REGION \
+  INPUT_REGION SCAN_STRIPS ROUTE_SETUP_MARGIN ECO_SETUP_TARGET ECO_CLOCK_SKEW STAGE_UNCERTAINTY
 export $(DERIVATIVE_SETTINGS)
-DERIVATIVE_VALUES = $(strip $(foreach setting,$(DERIVATIVE_SETTINGS),$(if $($(setting)),$(setting)=$($(setting)))))
 
 OPENROAD_RUN = $(OPENROAD) -exit -no_init -no_splash -threads $(NUM_THREADS)
 
@@ -119,7 +118,8 @@ pdn: $(BUILD_DIR)/2_2_pdn.odb
 # Placement
 STAMP_INPUTS_place = flow/place.tcl flow/spares.tcl flow/region.tcl flow/ties.tcl flow/pins.tcl flow/timing.tcl flow/scan.tcl \
   flow/check_chains.tcl flow/libraries.tcl $(FUNC_SDC) $(BUILD_DIR)/2_2_pdn.odb $(PIN_ORDER_LEF)
-STAMP_SETTINGS_place = $(DERIVATIVE_VALUES)
+STAMP_SETTINGS_place = $(TIE_LOADS) $(TIE_REACH) $(TIE_DIODES) $(PIN_ORDER_LEF) $(OUTPUT_REGION) $(INPUT_REGION) \
+  $(SCAN_STRIPS) $(STAGE_UNCERTAINTY)
 
 $(STAMP_DIR)/place.sum: $(BUILD_DIR)/2_2_pdn.odb
 
@@ -134,7 +134,7 @@ place: $(BUILD_DIR)/3_place.odb $(REPORT_DIR)/3_place.png
 # Clock tree, timing repair
 STAMP_INPUTS_cts = flow/cts.tcl flow/region.tcl flow/timing.tcl flow/libraries.tcl $(FUNC_SDC) $(BUILD_DIR)/3_place.odb
 
-STAMP_SETTINGS_cts = $(DERIVATIVE_VALUES)
+STAMP_SETTINGS_cts = $(STAGE_UNCERTAINTY)
 
 $(STAMP_DIR)/cts.sum: $(BUILD_DIR)/3_place.odb
 
@@ -146,7 +146,7 @@ cts: $(BUILD_DIR)/4_cts.odb
 # Routing
 STAMP_INPUTS_route = flow/route.tcl flow/region.tcl flow/layer_rc.tcl flow/timing.tcl flow/libraries.tcl $(FUNC_SDC) $(BUILD_DIR)/4_cts.odb
 
-STAMP_SETTINGS_route = $(DERIVATIVE_VALUES)
+STAMP_SETTINGS_route = $(TIE_DIODES) $(ROUTE_SETUP_MARGIN) $(STAGE_UNCERTAINTY)
 
 $(STAMP_DIR)/route.sum: $(BUILD_DIR)/4_cts.odb
 
@@ -162,9 +162,9 @@ route: $(BUILD_DIR)/5_route.odb
 ECO_REPAIR ?= 1
 ECO_PERIOD ?=
 export ECO_REPAIR ECO_PERIOD
-STAMP_INPUTS_eco = flow/eco.tcl flow/region.tcl flow/eco_names.tcl flow/eco_timing.tcl flow/eco_report.tcl flow/extract.tcl \
+STAMP_INPUTS_eco = flow/eco.tcl flow/region.tcl flow/clock_latency.tcl flow/eco_names.tcl flow/eco_timing.tcl flow/eco_report.tcl flow/extract.tcl \
   flow/timing.tcl flow/libraries.tcl $(FUNC_SDC) $(BUILD_DIR)/5_route.odb
-STAMP_SETTINGS_eco = ECO_REPAIR=$(ECO_REPAIR) ECO_PERIOD=$(ECO_PERIOD) $(DERIVATIVE_VALUES)
+STAMP_SETTINGS_eco = ECO_REPAIR=$(ECO_REPAIR) ECO_PERIOD=$(ECO_PERIOD) $(ECO_SETUP_TARGET) $(ECO_CLOCK_SKEW) $(STAGE_UNCERTAINTY)
 
 $(STAMP_DIR)/eco.sum: $(BUILD_DIR)/5_route.odb
 

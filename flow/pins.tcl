@@ -19,6 +19,17 @@ proc abstract_pins {lef} {
   return $pins
 }
 
+# Give the width and height of an abstract from its pins, which stand on all four edges
+proc abstract_size {pins} {
+  set width 0.0
+  set height 0.0
+  dict for {name pin} $pins {
+    set width [expr {max($width, [lindex $pin 3])}]
+    set height [expr {max($height, [lindex $pin 4])}]
+  }
+  return [list $width $height]
+}
+
 # Give the edge of a pin of the abstract, from its rectangle and the abstract's size
 proc abstract_edge {rectangle width height} {
   lassign $rectangle - x1 y1 x2 y2

@@ -40,7 +40,7 @@ source flow/spares.tcl
 # Keep the output unit beside its registers
 # With OUTPUT_REGION set to a density, the unit's cells, its port registers and the spare
 # groups already placed there share a region at the east edge, centred on the output pins.
-# Its height spans the port registers and its width holds the cells at that density.
+# The region holds the cells at that density and is 1.5 times as tall as it is wide.
 source flow/region.tcl
 proc inside_box {box} {
   lassign $box left bottom right top
@@ -57,8 +57,9 @@ if {[info exists ::env(OUTPUT_REGION)] && $::env(OUTPUT_REGION) ne ""} {
     set inst
   }]]
   set port_ys [lmap register $port_registers {lindex [$register getLocation] 1}]
-  set region_height 450.0
-  set region_width [expr {ceil([cell_area $members] / $::env(OUTPUT_REGION) / $region_height / 0.48) * 0.48}]
+  set region_area [expr {[cell_area $members] / $::env(OUTPUT_REGION)}]
+  set region_height [expr {ceil(sqrt(1.5 * $region_area) / 3.78) * 3.78}]
+  set region_width [expr {ceil($region_area / $region_height / 0.48) * 0.48}]
   set region_middle [expr {double([tcl::mathfunc::min {*}$port_ys] + [tcl::mathfunc::max {*}$port_ys]) / 2 / $dbu}]
   set region_box [list [expr {[$core xMax] - round($region_width * $dbu)}] \
     [expr {round(($region_middle - $region_height / 2) * $dbu)}] [$core xMax] \
@@ -81,8 +82,9 @@ if {[info exists ::env(INPUT_REGION)] && $::env(INPUT_REGION) ne ""} {
     if {![string match s_axis_* [$bterm getName]] && [$bterm getName] ne "rst_n"} continue
     [$bterm getBBox] yMin
   }]
-  set region_height 450.0
-  set region_width [expr {ceil([cell_area $members] / $::env(INPUT_REGION) / $region_height / 0.48) * 0.48}]
+  set region_area [expr {[cell_area $members] / $::env(INPUT_REGION)}]
+  set region_height [expr {ceil(sqrt(1.5 * $region_area) / 3.78) * 3.78}]
+  set region_width [expr {ceil($region_area / $region_height / 0.48) * 0.48}]
   set region_middle [expr {double([tcl::mathfunc::min {*}$pin_ys] + [tcl::mathfunc::max {*}$pin_ys]) / 2 / $dbu}]
   set region_box [list [$core xMin] [expr {round(($region_middle - $region_height / 2) * $dbu)}] \
     [expr {[$core xMin] + round($region_width * $dbu)}] [expr {round(($region_middle + $region_height / 2) * $dbu)}]]
@@ -90,29 +92,6 @@ if {[info exists ::env(INPUT_REGION)] && $::env(INPUT_REGION) ne ""} {
   puts [format "Input region: %.2f x %.2f um at (%.2f, %.2f), %d cells of %.0f um2" $region_width $region_height \
     [expr {double([lindex $region_box 0]) / $dbu}] [expr {double([lindex $region_box 1]) / $dbu}] \
     [llength [$group getInsts]] [cell_area [$group getInsts]]]
-}
-
-# Keep the ring together
-# With RING_REGION set to a density and the share of the core's width west of its centre, the
-# ring's cells and closure share a region of 1.6:1 in the middle band, so that the loop of the
-# eight cells and the closure stays short.
-if {[info exists ::env(RING_REGION)] && $::env(RING_REGION) ne ""} {
-  lassign $::env(RING_REGION) ring_density ring_share
-  set members [lmap inst [$block getInsts] {
-    if {![string match u_me_ring.* [$inst getName]]} continue
-    set inst
-  }]
-  set ring_area [expr {[cell_area $members] / $ring_density}]
-  set ring_width [expr {sqrt(1.6 * $ring_area)}]
-  set ring_height [expr {$ring_area / $ring_width}]
-  set middle_x [expr {([$core xMin] + $ring_share * [$core dx]) / double($dbu)}]
-  set middle_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
-  set ring_box [list [expr {round(($middle_x - $ring_width / 2) * $dbu)}] [expr {round(($middle_y - $ring_height / 2) * $dbu)}] \
-    [expr {round(($middle_x + $ring_width / 2) * $dbu)}] [expr {round(($middle_y + $ring_height / 2) * $dbu)}]]
-  set group [make_region ring $ring_box [concat $members [inside_box $ring_box]]]
-  puts [format "Ring region: %.2f x %.2f um at (%.2f, %.2f), %d cells of %.0f um2" $ring_width $ring_height \
-    [expr {$middle_x - $ring_width / 2}] [expr {$middle_y - $ring_height / 2}] [llength [$group getInsts]] \
-    [cell_area [$group getInsts]]]
 }
 
 # Place globally with the pins fixed by the floorplan

@@ -20,13 +20,18 @@ set db [ord::get_db]
 # Protect the memory pins against antenna charge
 # OpenROAD's abstract of a memory has no antenna values, so a diode is placed beside each
 # memory input and beside each gate that a memory output drives.
+# With TIE_DIODES=0 a memory input on a tie net gets none, because the tie's own output
+# diffusion on the same short net discharges it.
 set diode_master [$db findMaster sg13g2_antennanp]
 set diodes 0
+set tie_diodes [expr {![info exists ::env(TIE_DIODES)] || $::env(TIE_DIODES) ne "0"}]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    if {!$tie_diodes && [$iterm isInputSignal] && [lsearch -glob [lmap other [$net getITerms] {
+        [[$other getInst] getMaster] getName}] sg13g2_tie*] >= 0} continue
     if {[$iterm isInputSignal]} {
       set targets [list $iterm]
     } else {

@@ -6,6 +6,7 @@ foreach setting {tie_loads tie_reach} {
     error "ties: $setting is not set"
   }
 }
+set memory_diodes [expr {![info exists ::env(TIE_DIODES)] || $::env(TIE_DIODES) ne "0"}]
 set tie_levels {low {sg13g2_tielo L_LO lo} high {sg13g2_tiehi L_HI hi}}
 set tie_level_of {sg13g2_tielo low sg13g2_tiehi high}
 
@@ -62,8 +63,9 @@ foreach inst [$block getInsts] {
         error "ties: $name drives $pin, which is not an input"
       }
       # Count a memory pin twice, because routing places an antenna diode beside every memory
-      # input and sign-off counts the diode against the fanout limit.
-      set weight [expr {[[$load getMaster] isBlock] ? 2 : 1}]
+      # input and sign-off counts the diode against the fanout limit, unless TIE_DIODES=0
+      # leaves the memory inputs on tie nets without one.
+      set weight [expr {[[$load getMaster] isBlock] && $memory_diodes ? 2 : 1}]
       set load_group [expr {[$load getGroup] eq "NULL" ? "" : [[$load getGroup] getName]}]
       dict lappend tie_loads_of [list $level $load_group] [list {*}[pin_location $iterm] $weight $pin $iterm]
       lappend names [$load getName]

@@ -371,12 +371,7 @@ if {![file readable $database]} {
   if {$compact} {
     source flow/pins.tcl
     set earlier [abstract_pins $::env(PIN_ORDER_LEF)]
-    set earlier_width 0.0
-    set earlier_height 0.0
-    dict for {name pin} $earlier {
-      set earlier_width [expr {max($earlier_width, [lindex $pin 3])}]
-      set earlier_height [expr {max($earlier_height, [lindex $pin 4])}]
-    }
+    lassign [abstract_size $earlier] earlier_width earlier_height
     foreach edge {west east south} {
       set before {}
       set now {}

@@ -7,13 +7,13 @@ set database [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$build
 
 # Limits
 # Synthesis gives every constant pin a tie of its own, about 5,600 in all. The compact design
-# must share them, so the count outside the spare groups is held below 1,000.
+# must share them, so the count of every tie cell, the spare groups' included, is held below 1,000.
 set tie_limit 1000
 # The default_max_fanout of the kit's Liberty, which sign-off also applies to tie outputs
 set load_limit 8
-# Placement shares the ties within 50 um. Eight RESET_B pins (39 fF) and a star of eight 50 um
-# wires (80 fF at 0.2 fF/um) stay below half the 0.3 pF default capacitance limit.
-set reach 50.0
+# Placement shares the ties within 60 um. Eight RESET_B pins (39 fF) and a star of eight 60 um
+# wires (96 fF at 0.2 fF/um) stay below half the 0.3 pF default capacitance limit.
+set reach 60.0
 
 note "Tie cells of $database"
 note "Loads are the input pins on a tie net, antenna diodes included, because sign-off counts them against"
@@ -220,8 +220,8 @@ if {[llength $design_nets] > 0} {
 
 # Judge against the limits
 note ""
-result [expr {$design_ties < $tie_limit}] \
-  "$design_ties ties outside the spare groups (limit below $tie_limit), $spare_ties spare ties not counted"
+result [expr {$design_ties + $spare_ties < $tie_limit}] \
+  "[expr {$design_ties + $spare_ties}] ties (limit below $tie_limit), $design_ties shared and $spare_ties in the spare groups"
 result [expr {[llength $over] == 0}] "[llength $over] ties above $load_limit loads"
 foreach entry [lrange [lsort -integer -decreasing -index 0 $over] 0 9] {
   note [format "      %4d  %s" {*}$entry]

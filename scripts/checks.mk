@@ -167,3 +167,23 @@ synth-compare: $(BUILD_DIR)/1_synth.v
 	! $(PYTHON) scripts/compare_netlists.py $(BUILD_DIR)/1_synth.v $(SYNTH_COMPARE_DIR)/build/1_synth.v \
 	  > $(SYNTH_COMPARE_DIR)/self_test.txt
 	@echo "synth-compare: PASS, only u_input differs, and the comparison fails when u_input is not allowed"
+
+# Walk the scan chains of the placed design into a list of points in scan order and draw
+# each chain pin to pin in a colour of its own, with a square at every scan pin
+SCAN_MAP_ODB ?= $(BUILD_DIR)/3_place.odb
+SCAN_MAP_DEF ?= $(BUILD_DIR)/3_place.def
+.PHONY: scan-map cell-kinds output-paths
+scan-map: $(SCAN_MAP_ODB) flow/layout_view.py
+	SCAN_ODB=$(SCAN_MAP_ODB) SCAN_LIST=$(REPORT_DIR)/scan_order.txt $(OPENROAD) -exit -no_init -no_splash -python scripts/scan_order.py
+	$(KLAYOUT) -zz -r scripts/scan_map.py -rd def_file=$(SCAN_MAP_DEF) -rd list_file=$(REPORT_DIR)/scan_order.txt \
+	  -rd png_file=$(REPORT_DIR)/scan_map.png
+
+# Report the cell area of the final database by kind, beside the spare groups and fill
+cell-kinds: $(FINAL_ODB)
+	KINDS_ODB=$(FINAL_ODB) KINDS_REPORT=$(REPORT_DIR)/cell_kinds.txt \
+	  $(CHECK_LIMIT) $(OPENROAD) -exit -no_init -no_splash -python scripts/cell_kinds.py
+
+# Report the output unit's paths on the final database and its slow view
+output-paths: $(FINAL_ODB) $(TIMING_SPEF)
+	PATHS_ODB=$(FINAL_ODB) PATHS_SPEF=$(TIMING_SPEF) PATHS_REPORT=$(REPORT_DIR)/output_paths.txt \
+	  $(CHECK_RUN) -log $(LOG_DIR)/output_paths.log scripts/output_paths.tcl

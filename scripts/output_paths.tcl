@@ -9,8 +9,10 @@ puts "Reading $database"
 read_db $database
 source flow/libraries.tcl
 read_sdc $::env(FUNC_SDC)
-set_propagated_clock [all_clocks]
+
+# Propagate the clock of a routed database, and keep it ideal before the clock tree
 if {$spef ne ""} {
+  set_propagated_clock [all_clocks]
   read_spef -corner slow $spef
 } else {
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
@@ -100,7 +102,7 @@ if {[llength $named] != 1 || [llength $unit] != 10 || [llength $worst] != 1} {
 }
 
 set report [open $report_file w]
-puts $report "Output unit paths of $database, slow corner, [expr {$spef eq "" ? "placement estimates" : "parasitics of $spef"}]"
+puts $report "Output unit paths of $database, slow corner, [expr {$spef eq "" ? "ideal clock and placement estimates" : "propagated clock and parasitics of $spef"}]"
 puts $report "Wire is the sum of the half perimeters of the data nets along the path."
 puts $report ""
 puts $report [format "%-44s %-44s %8s %9s" start end slack_ns wire_um]

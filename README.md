@@ -113,17 +113,24 @@ inputs changes.
 
 | Command | What it does |
 |---|---|
-| `make ci` | model checks, generated cases up to date, bench, coverage and mutants, the ECO's model and bench checks, then the flow through placement with its checks and the early sign-off run |
+| `make ci` | model checks, generated cases up to date, bench, coverage and mutants, the ECO's model and bench checks, the derivative's bench checks and placement with its floorplan check and early sign-off run, then release 1.3's flow through placement with its checks and the early sign-off run |
 | `make model` | the reference model's self-checks |
 | `make cases` | regenerates `tests/cases/` from `model/gen_cases.py` |
 | `make bench` | lock, design and bench checks of `signoff` |
 | `make place` | synthesis, floorplan, power grid and placement into `build/bluefish_rsd/` |
-| `make signoff` | release 1.3's flow to GDS, its sign-off run and own checks, then the ECO's build, sign-off run and own checks; with `SIGNOFF_ARGS=--record` both renew their rows of `runs/signoff.csv` |
+| `make signoff` | release 1.3's flow to GDS, its sign-off run and own checks, then the ECO's build, sign-off run and own checks, then the derivative's; with `SIGNOFF_ARGS=--record` each renews its rows of `runs/signoff.csv` |
 | `make eco-src` | the patched copy of the RTL, model and case generator, with its cases, in `build/bluefish_rsd_eco/src/` |
 | `make eco-bench` | lock, design and bench checks of the ECO configuration |
 | `make eco-final` | the ECO stage on release 1.3's final database, then its final database and GDS in `build/bluefish_rsd_eco/` |
 | `make eco-views` | the ECO's views in `build/bluefish_rsd_eco/views/` |
 | `make eco-signoff` | the ECO's build, timing report, close-up picture, sign-off run, own checks and the spare check's self-test |
+| `make compact-build` | the compact derivative's flow to GDS in `build/bluefish_rsd_c/`, from the patched RTL of `make eco-src` with the settings of `flow/compact.mk` |
+| `make compact-views` | the derivative's views, named `bluefish_rsd_c`, in `build/bluefish_rsd_c/views/`, with its GDS |
+| `make compact-signoff` | the derivative's build, views, sign-off run, own checks (tie count and rule spacing among them) and their self-tests |
+| `make compact-bench` | lock, design and bench checks of the derivative's configuration |
+| `make compact-feed-points` | the supply feed points of the derivative's outline, `signoff/bluefish_rsd_c.power.toml`, from its power grid |
+| `make cell-kinds`, `make output-paths` | the cell area by kind and the output unit's paths of a final database (`FINAL_ODB`, `TIMING_SPEF`) |
+| `make scan-map` | the scan chains in scan order and their picture over the placed layout |
 | `make views` | LEF with antenna areas, Liberty of both modes at the slow and fast corner, netlist, SPEF, SDC and the stage and fanout reports in `build/bluefish_rsd/views/` |
 | `make rc-correlation` | fits the per-layer parasitics to a sign-off extraction and writes `flow/layer_rc.tcl` and `runs/rc_correlation.txt` |
 | `make own-checks` | scan shift, four-state, clock, per-stage, fanout, utilization and spare cell checks |
