@@ -12,7 +12,8 @@ COMPACT_CONFIG = signoff/$(COMPACT_LEVEL).toml
 COMPACT_OUT ?= build/signoff/$(COMPACT_LEVEL)
 
 # Derivative settings
-# The core is sized at 60% from the synthesized cells with the ties shared, eight constant pins
+# The core was sized at 60% from the synthesized cells with the ties shared and is kept at that
+# outline, 1518.72 x 952.56 um, and the ties are shared eight constant pins
 # a tie within 60 um, and the memory inputs on tie nets get no antenna diode. The pins keep
 # release 1.x's order. The output unit gets a region at the east edge and the input unit one at
 # the west edge, and the scan chains end at spread scan pins. Setup is repaired at global route
@@ -20,7 +21,7 @@ COMPACT_OUT ?= build/signoff/$(COMPACT_LEVEL)
 # +0.49 ns, and clock nets more than 0.34 ns early get a buffer, for the skew target of 0.357 ns.
 # The ring and Chien-Forney capture registers get 0.65 ns of setup uncertainty, so
 # that with those margins their stages are aimed at 82% of the period against the limit of 85%.
-COMPACT_SETTINGS = FLOORPLAN_UTILIZATION=0.60 FLOORPLAN_CORE=sized TIE_LOADS=8 TIE_REACH=60 TIE_DIODES=0 \
+COMPACT_SETTINGS = FLOORPLAN_UTILIZATION=0.60 FLOORPLAN_CORE="1518.72 952.56" TIE_LOADS=8 TIE_REACH=60 TIE_DIODES=0 \
   PIN_ORDER_LEF=views/$(DESIGN).lef OUTPUT_REGION=0.45 INPUT_REGION=0.50 SCAN_STRIPS=paired \
   ROUTE_SETUP_MARGIN=0.6 ECO_SETUP_TARGET=0.55 ECO_CLOCK_SKEW=0.34 STAGE_UNCERTAINTY=0.65
 
