@@ -708,7 +708,9 @@ near its ``scan_in`` pin and ends near its ``scan_out`` pin, and every chain has
 about half the core's width. Placement then moves each scan pin to the free place of the south
 edge nearest its chain's end, in order, where free means outside the macros on the core's bottom
 edge and 5 um beside them. Pins of chains that end above a frame bank or ``u_corr_ram`` take
-the nearest free place beside that macro. The chains hold 634 or 635 flops each, every flop of
+the nearest free place beside that macro, and placement lists each pin's target and place in
+``3_scan_pins.txt``. Only 419 um of the south edge are free, so 10 of the 16 chain ends lie above
+a macro, and the farthest pin (``scan_out[7]``) stands 227 um from its chain's end. The chains hold 634 or 635 flops each, every flop of
 the design among them, the spares aside.
 
 Clock tree and timing
@@ -719,18 +721,42 @@ nets above the leaves keep the double-spacing rule. The detailed router holds th
 routing, but it routes a rule net with the default width and spacing within three tracks of
 each of its pins (its taper), which the router does not let a script change. The rule spacing
 check therefore measures every neighbour of every rule net on the final database and fails on
-any that is closer than the rule and not listed. Its list of exceptions holds two kinds, a
-Metal1 neighbour within 1.3 um and a Metal2 neighbour within 1.5 um of the rule net's own driver
-or sink pins, which cover the taper's three tracks (1.26 um and 1.44 um), and every other close
-neighbour is listed by place. On release 1.3's final database the check without exceptions finds 1,483 close
-neighbours, every one of them at such a pin.
+any that is closer than the rule and not listed. Its list of exceptions,
+``scripts/rule_spacing_exceptions.txt``, holds two kinds of pin access, a Metal1 neighbour within
+1.3 um and a Metal2 neighbour within 1.5 um of the rule net's own driver or sink pins, which
+cover the taper's three tracks (1.26 um and 1.44 um), and every other close neighbour by place
+with its reason. On release 1.3's final database the check without the list finds 1,483 close
+neighbours, and with the list it fails on the 2 that lie outside the windows.
+
+The clock tree stage can balance a group only by making its drivers smaller, so a group that
+stands near the clock pin stays early. In the derivative the two stages of the reset
+synchronizer came 0.37 ns before the latest register. The ECO round therefore gives every clock
+net whose sinks all come more than 0.34 ns before the latest register or SRAM clock pin one
+``sg13g2_buf_1`` in front of them, and repairs hold after it.
 
 The derivative's own targets are tighter than the limits: insertion delay at most 1.76 ns, skew
 at most 0.357 ns and clock slew at most 145 ps, setup slack at least +0.49 ns at the slow corner
-in both modes, and no ring or Chien-Forney stage above 85% of the period after routing. The ring
-and Chien-Forney capture registers therefore get 1.25 ns of setup uncertainty in the flow
-instead of 0.95 ns, which aims those stages at 82% of the period. Setup is repaired at global
-route to a margin of 0.6 ns and in the ECO round to +0.55 ns.
+in both modes, and no ring or Chien-Forney stage above 85% of the period after routing. Setup is
+repaired at global route to a margin of 0.6 ns and in the ECO round to +0.55 ns. The margins
+add to the setup uncertainty that the flow gives the ring and Chien-Forney capture registers,
+0.65 ns in the derivative against 0.95 ns in release 1.3, so those stages are aimed at
+6.94 - 0.65 - 0.6 = 5.69 ns, 82% of the period, at global route.
+
+=====================================  ===============  =====================================
+Figure                                 Target           Run r31
+=====================================  ===============  =====================================
+die area                               1,550,000 um2    1,500,777 um2
+tie cells, the spare groups' included  below 1,000      927 (723 shared, largest span 55.5 um)
+setup slack, slow corner, both modes   +0.49 ns         +0.848 ns
+hold slack, every corner               0                +0.073 ns (fast)
+clock insertion, SRAM pins included    1.76 ns          1.645 ns
+clock skew, SRAM pins included         0.357 ns         0.327 ns
+clock slew, typical corner             145 ps           144.9 ps
+worst ring or Chien-Forney stage       85%              82.5% (Chien-Forney sum)
+power and clock power                  33.2 and 7.4 mW  32.14 and 6.82 mW
+static IR drop, worst rail             3%               0.076% (VDD)
+utilization after routing                               63.5%
+=====================================  ===============  =====================================
 
 Sizes and margins
 -----------------

@@ -255,7 +255,7 @@ puts "Ties: $summary"
 
 # Report the counts by level and unit
 set report [open $::env(REPORT_DIR)/3_ties.txt w]
-puts $report "Ties shared at placement, at most $tie_loads loads a tie within $tie_reach um (a memory pin counts twice)"
+puts $report "Ties shared at placement, at most $tie_loads loads a tie within $tie_reach um[expr {$memory_diodes ? " (a memory pin counts twice)" : ""}]"
 puts $report ""
 puts $report [format "%-6s %-20s %7s %7s" level unit before after]
 foreach level {low high} {

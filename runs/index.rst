@@ -5,8 +5,10 @@ Each row is one run of the flow at the commit named. Slack figures are at the sl
 (1.08 V, 125 C) with 5% derates and 0.21 ns setup uncertainty, and are taken with ideal clocks until
 the clock tree exists. Rows r08 and r10 give the ECO stage's figures on the flow's extraction.
 Row r08 is timed at a 6.0 ns period, and in row r10 the ring and Chien-Forney registers carry
-the flow's 0.95 ns stage uncertainty, as does row r22's WNS. Rows r17, r18 and from r25 on give
-the ECO configuration's figures where a run signed off both. A record of each run that
+the flow's 0.95 ns stage uncertainty, as does row r22's WNS. Rows r17, r18 and r25 to r29 give
+the ECO configuration's figures where a run signed off both, and rows from r30 on give the
+compact derivative's. Row r30's WNS is placement's, with ideal clocks and the derivative's stage
+uncertainty of 0.65 ns. A record of each run that
 decided something follows the table.
 
 =====  ========  ==============  ========  =======  ===============  ========  =====  ================
@@ -65,6 +67,11 @@ r28    9d3e117   sign-off and    +0.623    0        +0.070 (fast)    0         0
                  release, both                                                            248,412 macros
 r29    f9e176f   sign-off and    +0.623    0        +0.070 (fast)    0         0      711,459 cells,
                  release, both                                                            248,412 macros
+r30    7eeeacb   derivative,     +0.393    0        n/a              0         n/a    896,102 cells
+                 placement and                                                            and macros
+                 global route
+r31    6c246a6   derivative      +0.848    0        +0.073 (fast)    0         0      670,780 cells,
+                 sign-off                                                                 248,412 macros
 =====  ========  ==============  ========  =======  ===============  ========  =====  ================
 
 Records
@@ -127,3 +134,10 @@ Records
 * ``r29_release_1_4.rst``: the release run of release 1.4, commit f9e176f, equal to r27, with
   ``SIGNOFF PASS`` for both configurations with and without ``--release`` and the reset mutant
   caught.
+* ``r30_compact_placement.rst``: the placement trials of the compact derivative (ring region,
+  regions of the input and output units, tie sharing) and its first placement and global route,
+  with no overflow.
+* ``r31_compact_signoff.rst``: the first sign-off of the derivative on the working build, every
+  check passing but those that need the committed views and the record, with the table against
+  r23 and r29, the cell area by kind and the output unit's paths.
+

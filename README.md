@@ -7,7 +7,27 @@ Bluefish-RSD is a CCSDS RS(255,223) errors-and-erasures decoder with generalized
 of every frame at a constant latency of 704 cycles. The key equation is solved by a ring of eight
 modified-Euclidean cells. The macro holds five single-port SRAMs.
 
-![Routed macro of release 1.4, run r27, the layout of r29](runs/routed_1_4.png)
+![Routed compact derivative of release 2.0, run r31](runs/routed_2_0.png)
+
+## Release 2.0, the compact derivative
+
+The level `bluefish_rsd_c` is release 1.4's function in a die of 1538.88 x 975.24 um, 87% of
+release 1.x's, with the same ports on the same edges in the same order. Its RTL is release 1.3's
+with the patches of `eco/`, so the four flops of the trial-count flag are ordinary scan flops. It
+runs release 1.3's flow in `build/bluefish_rsd_c/` with the settings of `flow/compact.mk`, which
+size the core at 60% with shared tie cells, give the input and output units regions at their
+edges, spread the scan pins along the south edge at the ends of their chains, and aim the repair
+at the derivative's tighter targets. Every setting left unset gives release 1.3's run, so release
+1.3 and the 1.4 ECO rebuild byte for byte. Its sign-off configuration is
+`signoff/bluefish_rsd_c.toml`, and `make signoff` builds and signs off release 1.3, the ECO and
+then the derivative. The specification's section "Compact derivative (release 2.0)" gives the
+plan, `runs/scan_pins_2_0.png` the scan chains and their pins, and `runs/spares_2_0.png` the
+spare groups.
+
+Release 2.0 is **not signed off yet**. Its first sign-off run r31, on the working build of
+commit 6c246a6, passed every check of the command except `rebuilt` and `record`, which need the
+committed views and the record, and every own check passed. The record run r32 of a clean clone
+follows, and the release run has not been made.
 
 ## Release 1.4
 
@@ -34,50 +54,72 @@ record of each run is in [runs/](runs/index.rst).
 
 ## Targets and results
 
-Release 1.3's figures are from its record run r23, and release 1.4's from release run r29, whose
-figures equal those of record run r27.
+Release 1.3's figures are from its record run r23, release 1.4's from release run r29, whose
+figures equal those of record run r27, and the derivative's from its working sign-off run r31.
+Where the derivative has a tighter target of its own, its cell gives it.
 
-| Target | Limit | Release 1.3 (r23) | Release 1.4 (r29) |
-|---|---|---|---|
-| Decoded output bit-exact against the reference model | every frame | 12 of 12 bench runs pass, and 24 of 24 netlist simulations | 12 of 12 bench runs pass, `trial_flag` among them, and 24 of 24 netlist simulations |
-| Sustained input rate (`bench_throughput_mbps`) | at least 384 Mb/s | 384.25 Mb/s | 384.25 Mb/s |
-| Latency, last symbol in to first data symbol out | at most 720 cycles, constant | 704 on every frame | 704 on every frame |
-| Coverage of lines and branches | 90% | 100% and 99.5% | 100% and 99.5% |
-| Mutants caught | 85% of all, 70% in control | 100%, 30 of 30; control 95%, 19 of 20 | 100%; control 95% |
-| Planted faults | caught | `count_not_cleared` fails `short_count` | `eco_flag_stuck_low` (release 1.3's sequencer) and `eco_flag_wrong_frame` fail `trial_flag` |
-| Cells added, removed, moved, resized (`[frozen]`) | 0 | | 0, 0, 0, 0 |
-| Nets rerouted (`nets_rerouted`) | at most 100 | | 58 |
-| Base layers, clock tree, ports, pins, pin order, outline (`[frozen]`) | unchanged | | unchanged |
-| Spare cells used | | | 20 in 4 groups: 4 flops, 4 MUX2, 4 NOR2, 3 XOR2, 3 INV, 1 NAND2, 1 BUF |
-| Equivalence with the patched RTL, synthesized per unit | proved, no undecided point | proved against the RTL | proved, no undecided point |
-| Cells, buffers and ties aside (locked ceiling) | 90,000 | 32,811, and 828 spare cells apart | 32,827, the 16 used logic spares counted |
-| Die area (locked goal) | 1,715,000 to 1,726,000 um2 | 1,720,661 um2 | 1,720,661 um2 |
-| Setup at 6.94 ns, 0.21 ns uncertainty, 5% derate | slack at least 0 | +0.624 ns | +0.623 ns |
-| Hold, every corner, 0.05 ns uncertainty | slack at least 0 | +0.070 ns | +0.070 ns |
-| Slack of the paths through the new cells (flow extraction) | at least 0 | | setup +2.720 ns, hold +0.200 ns |
-| Clock insertion delay, SRAM clock pins included | within 2% of 1.730 ns | 1.730 ns | 1.730 ns |
-| Clock skew, SRAM clock pins included | within 2% of 0.350 ns | 0.350 ns | 0.350 ns |
-| Clock slew, typical corner | within 2% of 142.2 ps | 142.2 ps | 142.2 ps |
-| Ring and Chien-Forney stages, setup time counted | 90% of the period | 82.1% | 82.1% |
-| Static IR drop | 3% per rail | 0.07% | 0.07% |
-| Clock power, sustained workload (`clock_power_mw`) | at most 13 mW | 7.24 mW | 7.24 mW |
-| Power, sustained workload (`power_mw`) | at most 39 mW | 32.51 mW | 32.51 mW |
-| DRC and LVS | clean | clean | clean |
-| Scan shift and four-state checks | pass | eight chains, 5,072 flops | eight chains, 5,072 flops, the four new flops outside them |
-| Spare check (own, final database) | no unlisted spare on a live net | pass | pass, with the 20 listed spares |
-| LEF | equal to release 1.3's (1.1's for 1.3) | equal | equal |
-| Timing views | rebuilt and committed | `views/bluefish_rsd_*.lib` | `views/bluefish_rsd_eco_*.lib`, no arc moved by 0.001 ns |
-| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS (r23, r24) | SIGNOFF PASS, 33 checks with the record, and with `--release` (r29) |
+| Target | Limit | Release 1.3 (r23) | Release 1.4 (r29) | Derivative 2.0 (r31) |
+|---|---|---|---|---|
+| Decoded output bit-exact against the reference model | every frame | 12 of 12 bench runs pass, and 24 of 24 netlist simulations | 12 of 12 bench runs pass, `trial_flag` among them, and 24 of 24 netlist simulations | as release 1.4 |
+| Sustained input rate (`bench_throughput_mbps`) | at least 384 Mb/s | 384.25 Mb/s | 384.25 Mb/s | 384.25 Mb/s |
+| Latency, last symbol in to first data symbol out | at most 720 cycles, constant | 704 on every frame | 704 on every frame | 704 on every frame |
+| Coverage of lines and branches | 90% | 100% and 99.5% | 100% and 99.5% | 100% and 99.5% |
+| Mutants caught | 85% of all, 70% in control | 100%, 30 of 30; control 95%, 19 of 20 | 100%; control 95% | 100%; control 95% |
+| Planted faults | caught | `count_not_cleared` fails `short_count` | `eco_flag_stuck_low` (release 1.3's sequencer) and `eco_flag_wrong_frame` fail `trial_flag` | all three |
+| Cells added, removed, moved, resized (`[frozen]`) | 0 | | 0, 0, 0, 0 | |
+| Nets rerouted (`nets_rerouted`) | at most 100 | | 58 | |
+| Spare cells used | | | 20 in 4 groups: 4 flops, 4 MUX2, 4 NOR2, 3 XOR2, 3 INV, 1 NAND2, 1 BUF | none, 68 groups free |
+| Equivalence with the patched RTL, synthesized per unit | proved, no undecided point | proved against the RTL | proved, no undecided point | proved, no undecided point |
+| Cells, buffers and ties aside (locked ceiling) | 90,000 (60,000 for 2.0) | 32,811, and 828 spare cells apart | 32,827, the 16 used logic spares counted | 32,827 |
+| Die area | 1,715,000 to 1,726,000 um2 (2.0: at most 1,550,000) | 1,720,661 um2 | 1,720,661 um2 | 1,500,777 um2 |
+| Tie cells, spare groups' included | fewer than 1,000 (2.0) | 5,788 | 5,788 | 927 |
+| Setup at 6.94 ns, 0.21 ns uncertainty, 5% derate | slack at least 0 (2.0: +0.49 ns) | +0.624 ns | +0.623 ns | +0.848 ns |
+| Hold, every corner, 0.05 ns uncertainty | slack at least 0 | +0.070 ns | +0.070 ns | +0.073 ns |
+| Slack of the paths through the new cells (flow extraction) | at least 0 | | setup +2.720 ns, hold +0.200 ns | |
+| Output unit paths (flow's slow view) | above +1.0 ns, or not the worst (2.0) | +0.462 ns, the worst | | +1.395 ns |
+| Clock insertion delay, SRAM clock pins included | 2.7 ns (2.0: 1.76 ns) | 1.730 ns | 1.730 ns | 1.645 ns |
+| Clock skew, SRAM clock pins included | 0.6 ns (2.0: 0.357 ns) | 0.350 ns | 0.350 ns | 0.327 ns |
+| Clock slew, typical corner | 150 ps (2.0: 145 ps) | 142.2 ps | 142.2 ps | 144.9 ps |
+| Clock nets' double spacing (own, final database) | every closer neighbour listed (2.0) | 1,483 closer neighbours, 2 outside the pin-access windows | 1,491, 10 outside them | 1,402, one outside them, listed by place |
+| Ring and Chien-Forney stages, setup time counted | 90% of the period (2.0: 85%) | 82.1% | 82.1% | 82.5% |
+| Static IR drop | 3% per rail | 0.07% | 0.07% | 0.08% |
+| Clock power, sustained workload (`clock_power_mw`) | at most 13 mW (2.0: 7.4 mW) | 7.24 mW | 7.24 mW | 6.82 mW |
+| Power, sustained workload (`power_mw`) | at most 39 mW (2.0: 33.2 mW) | 32.51 mW | 32.51 mW | 32.14 mW |
+| DRC and LVS | clean | clean | clean | clean |
+| Scan shift and four-state checks | pass | eight chains, 5,072 flops | eight chains, 5,072 flops, the four new flops outside them | eight chains of 634 or 635, 5,076 flops |
+| Spare check (own, final database) | no unlisted spare on a live net | pass | pass, with the 20 listed spares | pass |
+| LEF | equal to release 1.3's (1.1's for 1.3) | equal | equal | its own, `views/bluefish_rsd_c.lef` |
+| Timing views | rebuilt and committed | `views/bluefish_rsd_*.lib` | `views/bluefish_rsd_eco_*.lib`, no arc moved by 0.001 ns | `views/bluefish_rsd_c_*.lib` |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS (r23, r24) | SIGNOFF PASS, 33 checks with the record, and with `--release` (r29) | 30 checks pass, `rebuilt` and `record` failed before the views and the record were committed (r31) |
 
 Sign-off's notes say what its checks leave out. Equivalence compares with `scan_en` and
 `scan_mode` at 0 only, and in the `rtl` check 32 of the 16,430 compare points of release 1.3
-rest on 20,000 random cycles, not on a proof (31 of 16,440 in the ECO's working run r26). DRC
+rest on 20,000 random cycles, not on a proof (31 of 16,440 in the ECO's working run r26, and 31
+of 16,440 in the derivative's r31). DRC
 does not check density. The SRAMs are black boxes in DRC and LVS.
 
 ## What is open
 
-The list of open items, `tb/pending`, is empty. These points are still open or weak (figures
-from r23 unless another run is named):
+The list of open items, `tb/pending`, is empty. Release 2.0 is open until its record and release
+runs sign it off. These points of the derivative are open or weak (figures from r31):
+
+- The ring's loop, from cell 0 through cell 7 and the closure back to cell 0, measures 3.40 mm
+  between the parts' median places, against 3.02 mm in release 1.3. An exclusive region for the
+  ring shortened it to 1.9 mm but cost the paths between the input and output units and the
+  ring's own update paths 0.3 to 0.8 ns at placement (r30), so the ring has no region.
+- The clock slew is 144.92 ps against the derivative's limit of 145 ps, so a change near a clock
+  leaf can take it over.
+- The south edge has 419 um free of macros, so 10 of the 16 chain ends lie above a macro and the
+  farthest scan pin (`scan_out[7]`) is 227 um from its chain's end. Every chain crosses the core
+  once at its north end to keep the pins in release 1.x's order.
+- The ties are shared within 60 um, with the worst tie net's load estimated from wire per um, not
+  extracted. The SRAM inputs on tie nets have no antenna diode, which release 1.3 gives them.
+- The answer path from `answer_valid_reg` through the output unit to the input unit's answer
+  queue crosses the die twice, 3.1 mm of net at placement (+0.565 ns there), because the two units
+  stand at opposite edges.
+
+These points of release 1.x are still open or weak (figures from r23 unless another run is
+named):
 
 - Synthesis per unit optimizes nothing across units. Five flops of `rsd_output` hold a constant or
   a copy of another unit's register (`list_parity` and four bits of `status_beat1`), 245 um2 in
@@ -91,10 +133,12 @@ from r23 unless another run is named):
   mutants run the extra bench, but the bench check, the gate simulation and a release run do not.
   `trial_flag` resets in mid-traffic through the synchronizer in the bench. Release 1.3's
   configuration runs the reset case in both modes.
-- Sign-off holds the nets with the double-spacing rule to the LEF's spacing, not to the rule's, so
-  the rule was left to the router and not checked. Release 1.3's layout has 201 neighbours closer
-  than the rule's 420 nm to a rule net, and the ECO adds 13, at 220 to 290 nm, from the nets that
-  its router moved (a count made by the design review of release 1.4, not by a project script).
+- Sign-off holds the nets with the double-spacing rule to the LEF's spacing, not to the rule's.
+  The own check `make check-rule-spacing` (from release 2.0) measures every neighbour of each rule
+  net. Release 1.3's final database has 1,483 closer than the rule, all but 2 within the router's
+  pin-access taper at the rule nets' own pins, and release 1.4's has 1,491, with 10 outside it,
+  from the nets that its ECO rerouted. The 1.x releases are not changed for this, and their own
+  checks do not run it.
 - One Chien-Forney write-select register drives exactly 24 loads.
 - The stage check reads the four paths of least slack into each register, so a longer path with
   more slack behind launch-clock skew could be missed.
@@ -142,7 +186,8 @@ inputs changes.
 | `make clock-power-estimate` | the same breakdown of a tree before routing, under the activity of a sign-off run (`ESTIMATE_ODB`, `ESTIMATE_ACTIVITY`) |
 
 The LEF and the four Liberty files of release 1.3 are committed in `views/`, beside the four
-Liberty files of the ECO (`views/bluefish_rsd_eco_*.lib`). The ECO's LEF is release 1.3's. The sign-off
+Liberty files of the ECO (`views/bluefish_rsd_eco_*.lib`) and the derivative's LEF and Liberty
+files (`views/bluefish_rsd_c.lef`, `views/bluefish_rsd_c_*.lib`). The ECO's LEF is release 1.3's. The sign-off
 configuration lists each under `[[rebuilt]]`, so every run shows that they equal the rebuilt ones.
 `make signoff` (or `make gds views`) rebuilds them in `build/bluefish_rsd/views/`, and the GDS is
 `build/bluefish_rsd/6_final.gds`. The integration notes, [doc/integration.rst](doc/integration.rst),
