@@ -660,6 +660,12 @@ Macro               Place (um)                     Orientation  Channel to the w
 ``u_corr_ram``      (1292.00, 11.34) south-east    MX           86.1 um
 ==================  =============================  ===========  ==========================
 
+.. figure:: ../runs/plan_2_0.png
+   :width: 100%
+
+   Floorplan of the derivative in run r31: the macros in grey, the input and output units'
+   regions in orange and the signal pins in red, over the placed cells
+
 Two exclusive placement regions hold the units at the ports. The output unit's cells and the 12
 output port registers share a region at the east edge, centred on the output pins, and the input
 unit's cells and ``s_axis_tready_reg`` share one at the west edge, centred on the input pins.

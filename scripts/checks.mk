@@ -172,7 +172,7 @@ synth-compare: $(BUILD_DIR)/1_synth.v
 # each chain pin to pin in a colour of its own, with a square at every scan pin
 SCAN_MAP_ODB ?= $(BUILD_DIR)/3_place.odb
 SCAN_MAP_DEF ?= $(BUILD_DIR)/3_place.def
-.PHONY: scan-map cell-kinds output-paths
+.PHONY: scan-map cell-kinds output-paths plan-map
 scan-map: $(SCAN_MAP_ODB) flow/layout_view.py
 	SCAN_ODB=$(SCAN_MAP_ODB) SCAN_LIST=$(REPORT_DIR)/scan_order.txt $(OPENROAD) -exit -no_init -no_splash -python scripts/scan_order.py
 	$(KLAYOUT) -zz -r scripts/scan_map.py -rd def_file=$(SCAN_MAP_DEF) -rd list_file=$(REPORT_DIR)/scan_order.txt \
@@ -187,3 +187,7 @@ cell-kinds: $(FINAL_ODB)
 output-paths: $(FINAL_ODB) $(TIMING_SPEF)
 	PATHS_ODB=$(FINAL_ODB) PATHS_SPEF=$(TIMING_SPEF) PATHS_REPORT=$(REPORT_DIR)/output_paths.txt \
 	  $(CHECK_RUN) -log $(LOG_DIR)/output_paths.log scripts/output_paths.tcl
+
+# Draw the floorplan of the placed design: macros, placement regions and signal pins
+plan-map: $(BUILD_DIR)/3_place.odb flow/layout_view.py
+	$(KLAYOUT) -zz -r scripts/plan_map.py -rd def_file=$(BUILD_DIR)/3_place.def -rd png_file=$(REPORT_DIR)/plan_map.png
