@@ -622,8 +622,8 @@ Outline
 
 Synthesis gives one tie cell to every constant pin, 5,584 ties of 7.26 um2 (40,526 um2), most
 of them on the RESET_B pins of datapath scan flops without a reset. The derivative shares them
-after global placement, so the core is sized with one tie for every eight constant pins of a
-level, 699 ties or 5,073 um2:
+during placement, so the core is sized with one tie for every eight constant pins of a level,
+699 ties or 5,073 um2:
 
 ===============================  ==================================================
 Figure                           Value
@@ -637,7 +637,9 @@ core, 1.6:1                      1,518.72 x 952.56 um (sites and rows rounded up
 die, with the 1.x margins        1,538.88 x 975.24 um = 1,500,780 um2
 ===============================  ==================================================
 
-The die is 87.2% of release 1.3's 1,720,661 um2 and under the goal of 1,550,000 um2.
+The die is 87.2% of release 1.3's 1,720,661 um2 and under the goal of 1,550,000 um2. The
+outline was sized once the derivative's synthesis was settled and is kept at that size
+(``FLOORPLAN_CORE`` in ``flow/compact.mk``), so that later netlist changes do not move it.
 
 Floorplan
 ~~~~~~~~~
