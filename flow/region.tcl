@@ -89,7 +89,12 @@ proc make_region {name box members} {
   $region setRegionType EXCLUSIVE
   odb::dbBox_create $region {*}$box
   set group [odb::dbGroup_create $region ${name}_group]
-  foreach inst [lsort -unique $members] {
+  # Add each member once, in the order given
+  # Sorting the handles would order them by address, which changes from one run to the next.
+  set added {}
+  foreach inst $members {
+    if {[dict exists $added [$inst getName]]} continue
+    dict set added [$inst getName] 1
     $group addInst $inst
   }
   return $group

@@ -72,6 +72,9 @@ r30    7eeeacb   derivative,     +0.393    0        n/a              0         n
                  global route
 r31    6c246a6   derivative      +0.848    0        +0.073 (fast)    0         0      670,780 cells,
                  sign-off                                                                 248,412 macros
+r32    6c246a6   sign-off of     +0.880    0        +0.087 (fast)    0         0      670,677 cells,
+                 all three,                                                               248,412 macros
+                 record
 =====  ========  ==============  ========  =======  ===============  ========  =====  ================
 
 Records
@@ -140,4 +143,7 @@ Records
 * ``r31_compact_signoff.rst``: the first sign-off of the derivative on the working build, every
   check passing but those that need the committed views and the record, with the table against
   r23 and r29, the cell area by kind and the output unit's paths.
+* ``r32_record_2_0.rst``: the record run of all three configurations from a clean clone of
+  6c246a6: releases 1.3 and 1.4 signed off, byte for byte r29, and the derivative failing its
+  clock slew by 0.45 ps and the rebuilt views, with the cause of the differing rebuild.
 

@@ -24,10 +24,15 @@ then the derivative. The specification's section "Compact derivative (release 2.
 plan, `runs/scan_pins_2_0.png` the scan chains and their pins, and `runs/spares_2_0.png` the
 spare groups.
 
-Release 2.0 is **not signed off yet**. Its first sign-off run r31, on the working build of
-commit 6c246a6, passed every check of the command except `rebuilt` and `record`, which need the
-committed views and the record, and every own check passed. The record run r32 of a clean clone
-follows, and the release run has not been made.
+Release 2.0 is **not signed off**. Its first sign-off run r31, on the working build of commit
+6c246a6, passed every check of the command except `rebuilt` and `record`, which need the
+committed views and the record, and every own check passed. Record run r32 of a clean clone of
+6c246a6 signed off releases 1.3 and 1.4 again, byte for byte r29, but the derivative failed two
+checks: its clock slew was 145.45 ps against its limit of 145 ps, and its rebuilt views differed
+from the committed ones, because placement added region members in an order that changed between
+runs. That order is fixed in the commit after r32 and the placement now repeats byte for byte,
+but no sign-off run has been made of it. Both misses stand in `tb/pending`, and the release run
+has not been made.
 
 ## Release 1.4
 
@@ -107,8 +112,11 @@ runs sign it off. These points of the derivative are open or weak (figures from 
   between the parts' median places, against 3.02 mm in release 1.3. An exclusive region for the
   ring shortened it to 1.9 mm but cost the paths between the input and output units and the
   ring's own update paths 0.3 to 0.8 ns at placement (r30), so the ring has no region.
-- The clock slew is 144.92 ps against the derivative's limit of 145 ps, so a change near a clock
-  leaf can take it over.
+- The clock slew is 144.92 ps in r31 and 145.45 ps in r32 against the derivative's limit of
+  145 ps, at the clock leaves of the output unit (`u_output.word[29]_reg`). It is a miss in the
+  record run and stands in `tb/pending`.
+- The committed views are r31's. After the fix of the region order the derivative has not been
+  rebuilt and signed off, so the views, figures and record rows of the next run may differ.
 - The south edge has 419 um free of macros, so 10 of the 16 chain ends lie above a macro and the
   farthest scan pin (`scan_out[7]`) is 227 um from its chain's end. Every chain crosses the core
   once at its north end to keep the pins in release 1.x's order.
