@@ -21,9 +21,12 @@ COMPACT_OUT ?= build/signoff/$(COMPACT_LEVEL)
 # +0.49 ns, and clock nets more than 0.34 ns early get a buffer, for the skew target of 0.357 ns.
 # The ring and Chien-Forney capture registers get 0.65 ns of setup uncertainty, so
 # that with those margins their stages are aimed at 82% of the period against the limit of 85%.
+# The tree sizes its cells for at most 0.20 ns of slew at their loads at the slow corner, not
+# 1.3's 0.21 ns: in record run r32 a leaf sized at the 0.21 ns estimate reached 0.227 ns there
+# after routing and 145.45 ps at the typical corner, against the derivative's 145 ps.
 COMPACT_SETTINGS = FLOORPLAN_UTILIZATION=0.60 FLOORPLAN_CORE="1518.72 952.56" TIE_LOADS=8 TIE_REACH=60 TIE_DIODES=0 \
   PIN_ORDER_LEF=views/$(DESIGN).lef OUTPUT_REGION=0.45 INPUT_REGION=0.50 SCAN_STRIPS=paired \
-  ROUTE_SETUP_MARGIN=0.6 ECO_SETUP_TARGET=0.55 ECO_CLOCK_SKEW=0.34 STAGE_UNCERTAINTY=0.65
+  ROUTE_SETUP_MARGIN=0.6 ECO_SETUP_TARGET=0.55 ECO_CLOCK_SKEW=0.34 STAGE_UNCERTAINTY=0.65 CTS_SINK_SLEW=0.20
 
 COMPACT_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) COMPACT_CHILD=1 ECO_CHILD=1 BUILD_DIR=$(COMPACT_DIR) \
   REPORT_DIR=$(COMPACT_DIR)/reports LOG_DIR=$(COMPACT_DIR)/logs STAMP_DIR=$(COMPACT_DIR)/stamps \

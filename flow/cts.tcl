@@ -435,7 +435,12 @@ proc size_to_targets {cells masters depth targets tolerance} {
 # Keep the clock slew at the loads of a sized cell below this at the slow corner
 # Sign-off limits the slew at the register clock pins to 150 ps at the typical corner. A
 # limit of 0.22 ns here gave 145.3 ps there after routing, too close, so the limit is 0.21 ns.
+# A derivative with a lower slew limit gives its own with CTS_SINK_SLEW.
 set sink_slew_limit 0.21
+if {[info exists ::env(CTS_SINK_SLEW)] && $::env(CTS_SINK_SLEW) ne ""} {
+  set sink_slew_limit $::env(CTS_SINK_SLEW)
+}
+puts "Clock slew limit at the loads of sized cells: $sink_slew_limit ns at the slow corner"
 
 proc spread {values} {
   return [format "%.3f to %.3f ns" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]

@@ -30,10 +30,10 @@ export DESIGN BUILD_DIR REPORT_DIR NUM_THREADS PDK_ROOT FLOW_HOME RTL_FILES MACR
 # and TIE_DIODES=0 keeps antenna diodes off the memory inputs on tie nets. PIN_ORDER_LEF gives
 # the pin order of an earlier abstract. OUTPUT_REGION and INPUT_REGION give the densities of the
 # output and input units' regions, and SCAN_STRIPS=paired the chains that end at spread scan pins. ROUTE_SETUP_MARGIN and
-# ECO_SETUP_TARGET aim the setup repair of routing and of the ECO round above release 1.3's, and
-# STAGE_UNCERTAINTY sets the stage aim.
+# ECO_SETUP_TARGET aim the setup repair of routing and of the ECO round above release 1.3's,
+# STAGE_UNCERTAINTY sets the stage aim, and CTS_SINK_SLEW the clock tree's slew limit at its loads.
 DERIVATIVE_SETTINGS = FLOORPLAN_UTILIZATION FLOORPLAN_CORE TIE_LOADS TIE_REACH TIE_DIODES PIN_ORDER_LEF OUTPUT_REGION \
-  INPUT_REGION SCAN_STRIPS ROUTE_SETUP_MARGIN ECO_SETUP_TARGET ECO_CLOCK_SKEW STAGE_UNCERTAINTY
+  INPUT_REGION SCAN_STRIPS ROUTE_SETUP_MARGIN ECO_SETUP_TARGET ECO_CLOCK_SKEW STAGE_UNCERTAINTY CTS_SINK_SLEW
 export $(DERIVATIVE_SETTINGS)
 
 OPENROAD_RUN = $(OPENROAD) -exit -no_init -no_splash -threads $(NUM_THREADS)
@@ -134,7 +134,7 @@ place: $(BUILD_DIR)/3_place.odb $(REPORT_DIR)/3_place.png
 # Clock tree, timing repair
 STAMP_INPUTS_cts = flow/cts.tcl flow/region.tcl flow/timing.tcl flow/libraries.tcl $(FUNC_SDC) $(BUILD_DIR)/3_place.odb
 
-STAMP_SETTINGS_cts = $(STAGE_UNCERTAINTY)
+STAMP_SETTINGS_cts = $(STAGE_UNCERTAINTY) $(CTS_SINK_SLEW)
 
 $(STAMP_DIR)/cts.sum: $(BUILD_DIR)/3_place.odb
 
