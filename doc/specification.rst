@@ -665,7 +665,7 @@ Macro               Place (um)                     Orientation  Channel to the w
 .. figure:: ../runs/plan_2_0.png
    :width: 100%
 
-   Floorplan of the derivative in run r31: the macros in grey, the input and output units'
+   Floorplan of the derivative in run r33: the macros in grey, the input and output units'
    regions in orange and the signal pins in red, over the placed cells
 
 Two exclusive placement regions hold the units at the ports. The output unit's cells and the 12
@@ -742,6 +742,14 @@ synchronizer came 0.37 ns before the latest register. The ECO round therefore gi
 net whose sinks all come more than 0.34 ns before the latest register or SRAM clock pin one
 ``sg13g2_buf_1`` in front of them, and repairs hold after it.
 
+The tree sizes each leaf to the smallest cell that brings its registers to the target arrival,
+among the cells whose slew at their loads stays within a limit at the slow corner, estimated
+from placement. Release 1.3's limit is 0.21 ns. In the derivative's record run r32 a leaf of the
+output unit at that edge reached 0.227 ns after routing, 8% over its estimate, and 145.45 ps at
+the typical corner against the target of 145 ps, so the derivative's limit is 0.20 ns
+(``CTS_SINK_SLEW``), about 138 ps at the typical corner. In run r33 the worst clock pin had
+134.3 ps, for 373 um2 more of clock cells and 0.10 mW more clock power.
+
 The derivative's own targets are tighter than the limits: insertion delay at most 1.76 ns, skew
 at most 0.357 ns and clock slew at most 145 ps, setup slack at least +0.49 ns at the slow corner
 in both modes, and no ring or Chien-Forney stage above 85% of the period after routing. Setup is
@@ -751,19 +759,19 @@ add to the setup uncertainty that the flow gives the ring and Chien-Forney captu
 6.94 - 0.65 - 0.6 = 5.69 ns, 82% of the period, at global route.
 
 =====================================  ===============  =====================================
-Figure                                 Target           Run r31
+Figure                                 Target           Run r33
 =====================================  ===============  =====================================
 die area                               1,550,000 um2    1,500,777 um2
 tie cells, the spare groups' included  below 1,000      927 (723 shared, largest span 55.5 um)
-setup slack, slow corner, both modes   +0.49 ns         +0.848 ns
-hold slack, every corner               0                +0.073 ns (fast)
-clock insertion, SRAM pins included    1.76 ns          1.645 ns
-clock skew, SRAM pins included         0.357 ns         0.327 ns
-clock slew, typical corner             145 ps           144.9 ps
-worst ring or Chien-Forney stage       85%              82.5% (Chien-Forney sum)
-power and clock power                  33.2 and 7.4 mW  32.14 and 6.82 mW
-static IR drop, worst rail             3%               0.076% (VDD)
-utilization after routing                               63.5%
+setup slack, slow corner, both modes   +0.49 ns         +0.858 ns
+hold slack, every corner               0                +0.089 ns (fast)
+clock insertion, SRAM pins included    1.76 ns          1.650 ns
+clock skew, SRAM pins included         0.357 ns         0.329 ns
+clock slew, typical corner             145 ps           134.3 ps
+worst ring or Chien-Forney stage       85%              79.9% (Chien-Forney sum)
+power and clock power                  33.2 and 7.4 mW  32.26 and 6.92 mW
+static IR drop, worst rail             3%               0.077% (VDD)
+utilization after routing                               63.6%
 =====================================  ===============  =====================================
 
 Sizes and margins

@@ -147,3 +147,9 @@ Records
   6c246a6: releases 1.3 and 1.4 signed off, byte for byte r29, and the derivative failing its
   clock slew by 0.45 ps and the rebuilt views, with the cause of the differing rebuild.
 
+* ``r33_compact_slew.rst``: the derivative's working sign-off of commit b60be6d, with its clock
+  tree sized for 0.20 ns of slew at its loads: 134.3 ps at the typical corner, every own check
+  passing, and the views that it gave committed.
+* ``r34_record_2_0.rst``: the record run, releases 1.3 and 1.4 from a clean clone of b60be6d and
+  the derivative from a clean clone of 882610f: ``SIGNOFF PASS`` for all three, 1.3 and 1.4 byte
+  for byte r29, the derivative byte for byte r33, and its record rows.
