@@ -10,7 +10,7 @@ Every run named here has its own record beside the run table.
 =======  ========  ===============  ==========  ===========
 Release  Commit    Sign-off         Record run  Release run
 =======  ========  ===============  ==========  ===========
-2.0      not yet   not signed off   r32 failed  not made
+2.0      5ef0e79   signed off       r34         r35
 1.4      f9e176f   signed off       r27         r29
 1.3      9de2a58   signed off       r23         r24
 1.2      632e57d   not signed off   r17         r18
@@ -18,22 +18,23 @@ Release  Commit    Sign-off         Record run  Release run
 1.0      b55cc53   signed off       r11         r12
 =======  ========  ===============  ==========  ===========
 
-Release 2.0 (in work)
----------------------
+Release 2.0
+-----------
 
 Release 2.0 adds the compact derivative ``bluefish_rsd_c``, release 1.4's function in a die of
 1538.88 x 975.24 um (1,500,777 um2, 87% of release 1.x's). It shares its tie cells (927 in all,
 against 5,788), keeps the input and output units in regions at their edges, spreads the scan
 pins along the south edge at the ends of chains that hold every flop, the four of the
-trial-count flag among them, and is closed to its own targets: setup +0.848 ns, insertion delay
-1.645 ns, skew 0.327 ns, 32.14 mW and 6.82 mW of clock power in its first sign-off run r31.
-Record run r32 failed its clock slew (145.45 ps against 145 ps) and its rebuilt views, which
-differed because the placement regions took their members in an order that changed between
-runs; that order is fixed, and the release waits for a passing record run. The
+trial-count flag among them, and is closed to its own targets in record run r34: setup
++0.858 ns, hold +0.089 ns, insertion delay 1.650 ns, skew 0.329 ns, clock slew 134.3 ps, worst
+stage 79.9% of the period, 32.26 mW and 6.92 mW of clock power. Its first record run r32 failed
+its clock slew (145.45 ps against 145 ps) and its rebuilt views: the placement regions took
+their members in an order that changed between runs, and one clock leaf of the output unit was
+sized at the edge of the tree's slew limit. Both are fixed (runs r32 and r33). The
 specification's section "Compact derivative (release 2.0)" gives the plan and the figures, and
 the integration notes, section "The compact derivative (release 2.0)", what differs for an
-integrator. Releases 1.3 and 1.4 rebuild byte for byte, and their configurations are unchanged
-but for the supply feed points, which moved to ``signoff/bluefish_rsd.power.toml``.
+integrator. Releases 1.3 and 1.4 rebuild byte for byte in r34 and r35, and their configurations
+are unchanged but for the supply feed points, which moved to ``signoff/bluefish_rsd.power.toml``.
 
 Release 1.4
 -----------

@@ -153,3 +153,6 @@ Records
 * ``r34_record_2_0.rst``: the record run, releases 1.3 and 1.4 from a clean clone of b60be6d and
   the derivative from a clean clone of 882610f: ``SIGNOFF PASS`` for all three, 1.3 and 1.4 byte
   for byte r29, the derivative byte for byte r33, and its record rows.
+* ``r35_release_2_0.rst``: the release run of release 2.0, commit 5ef0e79: ``SIGNOFF PASS`` for
+  all three configurations with and without ``--release``, every own check and self-test
+  passing, every final database byte for byte r29's or r34's.

@@ -7,7 +7,7 @@ Bluefish-RSD is a CCSDS RS(255,223) errors-and-erasures decoder with generalized
 of every frame at a constant latency of 704 cycles. The key equation is solved by a ring of eight
 modified-Euclidean cells. The macro holds five single-port SRAMs.
 
-![Routed compact derivative of release 2.0, run r31](runs/routed_2_0.png)
+![Routed compact derivative of release 2.0, run r33, equal to record run r34](runs/routed_2_0.png)
 
 ## Release 2.0, the compact derivative
 
@@ -24,15 +24,16 @@ then the derivative. The specification's section "Compact derivative (release 2.
 plan, `runs/scan_pins_2_0.png` the scan chains and their pins, and `runs/spares_2_0.png` the
 spare groups.
 
-Release 2.0 is **not signed off**. Its first sign-off run r31, on the working build of commit
-6c246a6, passed every check of the command except `rebuilt` and `record`, which need the
-committed views and the record, and every own check passed. Record run r32 of a clean clone of
-6c246a6 signed off releases 1.3 and 1.4 again, byte for byte r29, but the derivative failed two
-checks: its clock slew was 145.45 ps against its limit of 145 ps, and its rebuilt views differed
-from the committed ones, because placement added region members in an order that changed between
-runs. That order is fixed in the commit after r32 and the placement now repeats byte for byte,
-but no sign-off run has been made of it. Both misses stand in `tb/pending`, and the release run
-has not been made.
+The derivative is **signed off** as release 2.0, commit 5ef0e79. Record run r34 made the record
+in two clean clones at eight threads: release 1.3 and the ECO from commit b60be6d, and the
+derivative from commit 882610f, which adds its rebuilt views. Release run r35 rebuilt a clean
+clone of 5ef0e79 with the three parts of `make signoff` (release 1.3 then the ECO, and the
+derivative beside them) and ran `signoff run --release` on all three configurations. Every run
+gave `SIGNOFF PASS`, the final databases of releases 1.3 and 1.4 are byte for byte those of
+release run r29, and the derivative's are byte for byte those of its working run r33. The
+derivative's earlier record run r32 had failed its clock slew (145.45 ps against 145 ps) and its
+rebuilt views; run r33 gives the cause and the fix, a lower slew limit for the clock tree's
+sizing in the derivative.
 
 ## Release 1.4
 
@@ -60,10 +61,11 @@ record of each run is in [runs/](runs/index.rst).
 ## Targets and results
 
 Release 1.3's figures are from its record run r23, release 1.4's from release run r29, whose
-figures equal those of record run r27, and the derivative's from its working sign-off run r31.
+figures equal those of record run r27, and the derivative's from record run r34, whose final
+database equals that of release run r35 and working run r33.
 Where the derivative has a tighter target of its own, its cell gives it.
 
-| Target | Limit | Release 1.3 (r23) | Release 1.4 (r29) | Derivative 2.0 (r31) |
+| Target | Limit | Release 1.3 (r23) | Release 1.4 (r29) | Derivative 2.0 (r34) |
 |---|---|---|---|---|
 | Decoded output bit-exact against the reference model | every frame | 12 of 12 bench runs pass, and 24 of 24 netlist simulations | 12 of 12 bench runs pass, `trial_flag` among them, and 24 of 24 netlist simulations | as release 1.4 |
 | Sustained input rate (`bench_throughput_mbps`) | at least 384 Mb/s | 384.25 Mb/s | 384.25 Mb/s | 384.25 Mb/s |
@@ -78,52 +80,48 @@ Where the derivative has a tighter target of its own, its cell gives it.
 | Cells, buffers and ties aside (locked ceiling) | 90,000 (60,000 for 2.0) | 32,811, and 828 spare cells apart | 32,827, the 16 used logic spares counted | 32,827 |
 | Die area | 1,715,000 to 1,726,000 um2 (2.0: at most 1,550,000) | 1,720,661 um2 | 1,720,661 um2 | 1,500,777 um2 |
 | Tie cells, spare groups' included | fewer than 1,000 (2.0) | 5,788 | 5,788 | 927 |
-| Setup at 6.94 ns, 0.21 ns uncertainty, 5% derate | slack at least 0 (2.0: +0.49 ns) | +0.624 ns | +0.623 ns | +0.848 ns |
-| Hold, every corner, 0.05 ns uncertainty | slack at least 0 | +0.070 ns | +0.070 ns | +0.073 ns |
+| Setup at 6.94 ns, 0.21 ns uncertainty, 5% derate | slack at least 0 (2.0: +0.49 ns) | +0.624 ns | +0.623 ns | +0.858 ns |
+| Hold, every corner, 0.05 ns uncertainty | slack at least 0 | +0.070 ns | +0.070 ns | +0.089 ns |
 | Slack of the paths through the new cells (flow extraction) | at least 0 | | setup +2.720 ns, hold +0.200 ns | |
-| Output unit paths (flow's slow view) | above +1.0 ns, or not the worst (2.0) | +0.462 ns, the worst | | +1.395 ns |
-| Clock insertion delay, SRAM clock pins included | 2.7 ns (2.0: 1.76 ns) | 1.730 ns | 1.730 ns | 1.645 ns |
-| Clock skew, SRAM clock pins included | 0.6 ns (2.0: 0.357 ns) | 0.350 ns | 0.350 ns | 0.327 ns |
-| Clock slew, typical corner | 150 ps (2.0: 145 ps) | 142.2 ps | 142.2 ps | 144.9 ps |
-| Clock nets' double spacing (own, final database) | every closer neighbour listed (2.0) | 1,483 closer neighbours, 2 outside the pin-access windows | 1,491, 10 outside them | 1,402, one outside them, listed by place |
-| Ring and Chien-Forney stages, setup time counted | 90% of the period (2.0: 85%) | 82.1% | 82.1% | 82.5% |
+| Output unit paths (flow's slow view) | above +1.0 ns, or not the worst (2.0) | +0.462 ns, the worst | | +1.446 ns |
+| Clock insertion delay, SRAM clock pins included | 2.7 ns (2.0: 1.76 ns) | 1.730 ns | 1.730 ns | 1.650 ns |
+| Clock skew, SRAM clock pins included | 0.6 ns (2.0: 0.357 ns) | 0.350 ns | 0.350 ns | 0.329 ns |
+| Clock slew, typical corner | 150 ps (2.0: 145 ps) | 142.2 ps | 142.2 ps | 134.3 ps |
+| Clock nets' double spacing (own, final database) | every closer neighbour listed (2.0) | 1,483 closer neighbours, 2 outside the pin-access windows | 1,491, 10 outside them | 1,400, one outside them, listed by place |
+| Ring and Chien-Forney stages, setup time counted | 90% of the period (2.0: 85%) | 82.1% | 82.1% | 79.9% |
 | Static IR drop | 3% per rail | 0.07% | 0.07% | 0.08% |
-| Clock power, sustained workload (`clock_power_mw`) | at most 13 mW (2.0: 7.4 mW) | 7.24 mW | 7.24 mW | 6.82 mW |
-| Power, sustained workload (`power_mw`) | at most 39 mW (2.0: 33.2 mW) | 32.51 mW | 32.51 mW | 32.14 mW |
+| Clock power, sustained workload (`clock_power_mw`) | at most 13 mW (2.0: 7.4 mW) | 7.24 mW | 7.24 mW | 6.92 mW |
+| Power, sustained workload (`power_mw`) | at most 39 mW (2.0: 33.2 mW) | 32.51 mW | 32.51 mW | 32.26 mW |
 | DRC and LVS | clean | clean | clean | clean |
 | Scan shift and four-state checks | pass | eight chains, 5,072 flops | eight chains, 5,072 flops, the four new flops outside them | eight chains of 634 or 635, 5,076 flops |
 | Spare check (own, final database) | no unlisted spare on a live net | pass | pass, with the 20 listed spares | pass |
 | LEF | equal to release 1.3's (1.1's for 1.3) | equal | equal | its own, `views/bluefish_rsd_c.lef` |
 | Timing views | rebuilt and committed | `views/bluefish_rsd_*.lib` | `views/bluefish_rsd_eco_*.lib`, no arc moved by 0.001 ns | `views/bluefish_rsd_c_*.lib` |
-| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS (r23, r24) | SIGNOFF PASS, 33 checks with the record, and with `--release` (r29) | 30 checks pass, `rebuilt` and `record` failed before the views and the record were committed (r31) |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS (r23, r24) | SIGNOFF PASS, 33 checks with the record, and with `--release` (r29) | SIGNOFF PASS, 31 checks with the record (r34), and with `--release` (r35) |
 
 Sign-off's notes say what its checks leave out. Equivalence compares with `scan_en` and
 `scan_mode` at 0 only, and in the `rtl` check 32 of the 16,430 compare points of release 1.3
 rest on 20,000 random cycles, not on a proof (31 of 16,440 in the ECO's working run r26, and 31
-of 16,440 in the derivative's r31). DRC
+of 16,440 in the derivative's r34). DRC
 does not check density. The SRAMs are black boxes in DRC and LVS.
 
 ## What is open
 
-The list of open items, `tb/pending`, is empty. Release 2.0 is open until its record and release
-runs sign it off. These points of the derivative are open or weak (figures from r31):
+The list of open items, `tb/pending`, is empty. These points of the derivative are open or weak
+(figures from r34 unless another run is named):
 
 - The ring's loop, from cell 0 through cell 7 and the closure back to cell 0, measures 3.40 mm
-  between the parts' median places, against 3.02 mm in release 1.3. An exclusive region for the
+  between the parts' median places on r31's placement (measured once, by no committed script),
+  against 3.02 mm in release 1.3. An exclusive region for the
   ring shortened it to 1.9 mm but cost the paths between the input and output units and the
   ring's own update paths 0.3 to 0.8 ns at placement (r30), so the ring has no region.
-- The clock slew is 144.92 ps in r31 and 145.45 ps in r32 against the derivative's limit of
-  145 ps, at the clock leaves of the output unit (`u_output.word[29]_reg`). It is a miss in the
-  record run and stands in `tb/pending`.
-- The committed views are r31's. After the fix of the region order the derivative has not been
-  rebuilt and signed off, so the views, figures and record rows of the next run may differ.
 - The south edge has 419 um free of macros, so 10 of the 16 chain ends lie above a macro and the
   farthest scan pin (`scan_out[7]`) is 227 um from its chain's end. Every chain crosses the core
   once at its north end to keep the pins in release 1.x's order.
 - The ties are shared within 60 um, with the worst tie net's load estimated from wire per um, not
   extracted. The SRAM inputs on tie nets have no antenna diode, which release 1.3 gives them.
 - The answer path from `answer_valid_reg` through the output unit to the input unit's answer
-  queue crosses the die twice, 3.1 mm of net at placement (+0.565 ns there), because the two units
+  queue crosses the die twice, 3.1 mm of net at r31's placement (+0.565 ns there), because the two units
   stand at opposite edges.
 
 These points of release 1.x are still open or weak (figures from r23 unless another run is
