@@ -125,19 +125,20 @@ answer beat 1   7:0    short packets since the previous first beat or reset, 0 t
 ==============  =====  ===============================================================
 
 Answers leave in the order of their configuration packets, each as two beats in consecutive cycles.
-An answer is sent only where it cannot meet a frame result packet. It never goes inside one, and it
-ends at least one cycle before one starts. Apart from that, the order between answers and
-frame results is free, so a testbench compares the two streams separately.
+An answer is sent only where it cannot meet a frame result packet. It never goes inside one, and its
+last beat comes at least four cycles before the first beat of a result. An answer's first beat comes
+at most 236 cycles after its packet's first beat is accepted. Apart from that, the order between
+answers and frame results is free, so a testbench compares the two streams separately.
 
 Answer queue and tready
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The answer queue holds four answers. An answer enters the queue when its packet's first beat is
-accepted and leaves when the output takes it for sending. ``s_axis_tready`` is low from the cycle
-after the handshake that fills the queue until an answer leaves. Because one TREADY serves both
-kinds of beat, a full queue holds back data beats too. Keep fewer than four configuration packets
-unanswered while a frame arrives, to avoid stalling the demodulator. Data beats must keep their
-three-cycle spacing after such a stall.
+accepted and leaves when its first beat is sent. ``s_axis_tready`` is low from the cycle after the
+handshake that fills the queue, and rises in the cycle after the first beat of an answer. Because
+one TREADY serves both kinds of beat, a full queue holds back data beats too. Keep fewer than four
+configuration packets unanswered while a frame arrives, to avoid stalling the demodulator. Data
+beats must keep their three-cycle spacing after such a stall.
 
 Packets that break the rules
 ----------------------------
@@ -147,7 +148,7 @@ Case                                Outcome
 ==================================  ================================================================
 data beat accepted one or two       The beat is discarded in every respect, its TLAST included. It
 cycles after the previous data      sets the spacing flag, which is reported in the status of the
-beat, whether that one was kept     next frame result and then cleared.
+beat, whether that one was kept     next frame that closes after it, and then cleared.
 or discarded
 TLAST on a data beat before the     The short packet is dropped with no output, and the short-packet
 255th                               count goes up by one unless it is already 255.
