@@ -1,8 +1,9 @@
 # Release 2.0: the compact derivative, level bluefish_rsd_c
 #
-# The derivative is release 1.4's function, the RTL of release 1.3 with the patches of eco/,
-# which the ECO rules copy to ECO_SRC. It runs the flow of release 1.3 in a folder of its own
-# with the settings below, and none of them reaches a 1.x build.
+# The derivative is release 1.4's function, the RTL of release 1.3 with the patches of eco/ and
+# then those of compact/, applied to a copy in COMPACT_SRC, where the cases are generated again.
+# It runs the flow of release 1.3 in a folder of its own with the settings below, and none of
+# them reaches a 1.x build.
 
 ifndef COMPACT_CHILD
 
@@ -10,6 +11,10 @@ COMPACT_LEVEL = $(DESIGN)_c
 COMPACT_DIR ?= build/$(COMPACT_LEVEL)
 COMPACT_CONFIG = signoff/$(COMPACT_LEVEL).toml
 COMPACT_OUT ?= build/signoff/$(COMPACT_LEVEL)
+COMPACT_SRC = $(COMPACT_DIR)/src
+COMPACT_PATCHES = $(sort $(wildcard compact/*.patch))
+COMPACT_RTL = $(addprefix $(COMPACT_SRC)/,$(RTL_FILES))
+COMPACT_SHIFT_SDC = constraints/compact_shift.sdc
 
 # Derivative settings
 # The core was sized at 60% from the synthesized cells with the ties shared and is kept at that
@@ -30,19 +35,35 @@ COMPACT_SETTINGS = FLOORPLAN_UTILIZATION=0.60 FLOORPLAN_CORE="1518.72 952.56" TI
 
 COMPACT_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) COMPACT_CHILD=1 ECO_CHILD=1 BUILD_DIR=$(COMPACT_DIR) \
   REPORT_DIR=$(COMPACT_DIR)/reports LOG_DIR=$(COMPACT_DIR)/logs STAMP_DIR=$(COMPACT_DIR)/stamps \
-  RTL_FILES="$(ECO_RTL)" SIGNOFF_OUT=$(COMPACT_OUT) SIGNOFF_CONFIG=$(COMPACT_CONFIG) VIEW_NAME=$(COMPACT_LEVEL) \
+  RTL_FILES="$(COMPACT_RTL)" SHIFT_SDC=$(COMPACT_SHIFT_SDC) SIGNOFF_OUT=$(COMPACT_OUT) SIGNOFF_CONFIG=$(COMPACT_CONFIG) VIEW_NAME=$(COMPACT_LEVEL) \
   VIEW_DIR=$(COMPACT_DIR)/views VIEW_LEF_WORK=$(COMPACT_DIR)/view_lef $(COMPACT_SETTINGS)
 
 # Targets of the derivative's own checks
 COMPACT_CHECKS = CHECK_PLAN=compact CHECK_CLOCK_TARGETS="1.76 0.357" CHECK_STAGE_LIMIT=0.85 CHECK_UTILIZATION="60 56 66"
 
-.PHONY: compact-feed-points compact-synth compact-place compact-route compact-build compact-views compact-bench \
+# Patched copy of release 1.4's sources, with its cases
+STAMP_INPUTS_compact_src = flow/compact.mk $(COMPACT_PATCHES) $(ECO_PATCHES) $(RTL_FILES) $(wildcard model/*.py)
+
+$(COMPACT_SRC)/patched: $(STAMP_DIR)/compact_src.sum $(ECO_SRC)/patched
+	rm -rf $(COMPACT_SRC)
+	mkdir -p $(COMPACT_SRC)
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/model $(COMPACT_SRC)/
+	for patch in $(COMPACT_PATCHES); do \
+	  echo "Applying $$patch"; \
+	  patch -d $(COMPACT_SRC) -p1 --forward --batch --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	cd $(COMPACT_SRC) && $(PYTHON) model/gen_cases.py --output tests/cases
+	touch $@
+
+.PHONY: compact-src compact-feed-points compact-synth compact-place compact-route compact-build compact-views compact-bench \
   compact-signoff-run compact-own-checks compact-self-tests compact-signoff ci-compact
 
-compact-synth: eco-src
+compact-src: $(COMPACT_SRC)/patched
+
+compact-synth: compact-src
 	$(COMPACT_MAKE) synth
 
-compact-place: eco-src
+compact-place: compact-src
 	$(COMPACT_MAKE) synth-units
 	$(COMPACT_MAKE) place
 
@@ -58,7 +79,7 @@ compact-views: compact-build
 	cp $(COMPACT_DIR)/6_final.gds $(COMPACT_DIR)/views/$(COMPACT_LEVEL).gds
 
 # Bench checks of the derivative's configuration, as CI runs them
-compact-bench: eco-src
+compact-bench: compact-src
 	$(SIGNOFF) run $(COMPACT_CONFIG) --only lock,design,bench -j $(NUM_THREADS) --out build/signoff/compact_bench
 
 compact-signoff-run:
@@ -88,13 +109,13 @@ ci-compact: compact-bench compact-place
 	$(COMPACT_MAKE) -k check-floorplan signoff-early $(COMPACT_CHECKS)
 
 # Supply feed points of the derivative's outline, committed as signoff/$(COMPACT_LEVEL).power.toml
-compact-feed-points: eco-src
+compact-feed-points: compact-src
 	$(COMPACT_MAKE) pdn
 	FEED_ODB=$(COMPACT_DIR)/2_2_pdn.odb FEED_TOML=signoff/$(COMPACT_LEVEL).power.toml \
 	  $(OPENROAD) -exit -no_init -no_splash -python scripts/feed_points.py
 
 # Any target of the flow on the derivative's folder, such as compact-run-floorplan
-compact-run-%: eco-src
+compact-run-%: compact-src
 	$(COMPACT_MAKE) $*
 
 endif
