@@ -541,7 +541,7 @@ repair_design
 # Hold repair puts delay cells on the memory inputs, whose hold times reach 1 ns at the
 # slow corner, and on the short scan paths.
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 30
+repair_hold -hold_margin 0.05 -max_buffer_percent 30
 join_regions
 detailed_placement
 optimize_mirroring

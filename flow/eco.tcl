@@ -160,7 +160,7 @@ if {$timing_repair} {
     repair_timing -setup -setup_margin $setup_margin
   }
   if {$hold < 0 || [dict size $early_nets] > 0} {
-    repair_timing -hold -hold_margin 0.05
+    repair_hold -hold_margin 0.05
   }
 
   # Hold every unchanged cell while the new and resized cells are legalized

@@ -84,7 +84,7 @@ if {[info exists ::env(ROUTE_SETUP_MARGIN)] && $::env(ROUTE_SETUP_MARGIN) ne ""}
   set setup_margin $::env(ROUTE_SETUP_MARGIN)
 }
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin 0.12
+repair_hold -hold_margin 0.12
 repair_design -slew_margin 30 -cap_margin 30
 join_regions
 detailed_placement

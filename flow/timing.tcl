@@ -4,10 +4,19 @@ read_sdc $::env(FUNC_SDC)
 
 # Leave scan_en free in the flow
 # Under case analysis its net of about 5,000 scan enables would get neither a port buffer
-# nor a buffer tree, and shift paths would get no hold repair. Its setup is judged in
-# shift mode at 25 MHz, so it is cut here to keep repair off the functional period.
+# nor a buffer tree, and shift paths would get no hold repair. It changes only at the shift
+# period, so its setup is cut here to keep repair off the functional period.
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
+
+# Repair hold with the scan_en port net held
+# Hold repair that takes the port itself as the driver of a short scan_en path stops with
+# RSZ-3009 (no loads), so the delay cells of those paths go behind the port buffer instead.
+proc repair_hold {args} {
+  set_dont_touch [get_nets scan_en]
+  repair_timing -hold {*}$args
+  unset_dont_touch [get_nets scan_en]
+}
 
 # Aim the ring and Chien-Forney stages at 87% of the period
 # A stage counts its path and the setup time of its capture register against the period,
