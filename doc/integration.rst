@@ -80,16 +80,17 @@ kit LEF, and ``make views-self-test`` shows it failing on such inputs. The two r
 of the ones that ``make check-stages`` and ``make check-fanout`` write. ``make views`` runs both
 checks again and copies a report only when its check passes.
 
-Each timing view is written in an OpenROAD session of its own with only its mode and corner
-loaded, because with both corners loaded the fast view gets the slow clock-to-output. The ``func``
-views model the functional mode with ``scan_en`` and ``scan_mode`` held low, and the ``shift``
-views model scan shift with both held high and the 40 ns period. ``scan_en`` and ``scan_mode``
-have no arcs in any view, and ``scan_out`` has arcs in the ``shift`` views only. The views are
-written without the driving cell on the input ports, because the timing model would otherwise
-count the driving cell of ``clk`` into every arc. They contain no clock uncertainty and no OCV
-derate, which your chip constraints add as for any other cell. ``clk`` carries the insertion
-delay of the macro's tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, and every
-other arc counts from the ``clk`` pin.
+Each timing view is written in an OpenROAD session of its own with only its mode and corner loaded,
+because with both corners loaded the fast view gets the slow clock-to-output. The ``func`` views
+model the functional mode with ``scan_en`` and ``scan_mode`` held low, and the ``shift`` views model
+scan shift with both held high and the 40 ns period. ``scan_en`` and ``scan_mode`` have no arcs in
+any view, and ``scan_out`` has arcs in the ``shift`` views only. From release 2.1 the derivative's
+``shift`` views hold only ``scan_mode`` high and give ``scan_en`` arcs (section "Changes since
+release 2.0"). The views are written without the driving cell on the input ports, because the timing
+model would otherwise count the driving cell of ``clk`` into every arc. They contain no clock
+uncertainty and no OCV derate, which your chip constraints add as for any other cell. ``clk``
+carries the insertion delay of the macro's tree as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs, and every other arc counts from the ``clk`` pin.
 
 Each library has its own name (``bluefish_rsd_func_slow``, for example), while the cell is
 ``bluefish_rsd`` in all four files, as in the abstract and your netlist. Read the slow and fast
@@ -193,8 +194,8 @@ Reset
 -----
 
 ``rst_n`` may come from any source, because both its assertion and its release are synchronized
-inside the macro. The demodulator needs no reset for the macro's sake, because ``s_axis_tready``
-is low while the macro is in reset.
+inside the macro. From release 2.1 the demodulator needs no reset for the macro's sake, because
+``s_axis_tready`` is low at every edge at which the macro's input unit is held in reset.
 
 The deframer must be reset with the macro. A reset in the middle of an output packet cuts it
 without TLAST, and a deframer that is not reset joins the next packet onto the cut one. Drive the
@@ -223,8 +224,8 @@ Note these limits of the views:
   change when the design does.
 * The antenna areas of the abstract cover the cell pins on each pin's net. They leave out the
   metal of the macro's own wires from the pin to those cells.
-* No timing view has arcs for ``scan_en`` or ``scan_mode``, so the change between shift and
-  capture can only be timed flat.
+* No timing view of release 1.x has arcs for ``scan_en`` or ``scan_mode``, so the change between
+  shift and capture can only be timed flat there.
 
 The compact derivative (release 2.0)
 ------------------------------------
@@ -245,10 +246,10 @@ Pins                                             Edge            Layer      Posi
 ``clk``                                          west            Metal3     y = 487.62
 ``rst_n``, ``s_axis_*``                          west            Metal3     y = 481.3 to 494.8
 ``m_axis_*``                                     east            Metal3     y = 483.0 to 492.2
-``scan_in[0]`` to ``scan_in[7]``                 south           Metal2     x = 11.0, 89.8, 168.5, 263.5,
+``scan_in[0]`` to ``scan_in[7]``                 south           Metal2     x = 13.9, 87.8, 170.4, 241.4,
                                                                             325.9, 326.9, 754.6, 755.5
 ``scan_out[0]`` to ``scan_out[7]``               south           Metal2     x = 783.4, 1211.0, 1212.0,
-                                                                            1246.6, 1282.1, 1283.0,
+                                                                            1251.4, 1282.1, 1283.0,
                                                                             1284.0, 1285.0
 ``scan_en``, ``scan_mode``                       south           Metal2     x = 1285.9 and 1286.9
 ``VDD``, ``VSS``                                 over the core   TopMetal1  upright stripes, see below
@@ -280,6 +281,23 @@ For an integrator the derivative differs from release 1.4 in these points:
 * The timing views are the derivative's own. Its clock insertion delay and skew differ from
   release 1.4's, so the deframer's and demodulator's flops see other clock-to-output and setup
   figures at the ports.
+
+Changes since release 2.0
+-------------------------
+
+Release 2.1 is a new layout of the derivative at release 2.0's outline. For an integrator the
+changes are these:
+
+* ``s_axis_tready`` goes low one edge earlier in reset, so no beat is taken at the edge at which
+  the input unit enters reset. Bluefish-RSD interface, section Reset, gives the edges.
+* The ``shift`` views leave ``scan_en`` free, so they model the capture paths too and give
+  ``scan_en`` setup and hold arcs. At the slow corner ``scan_en`` must arrive 16.1 to 18.3 ns
+  before the ``clk`` edge and stay 0.75 ns after it, and at the fast corner 6.4 to 7.7 ns before
+  and 0.32 ns after. Time the change between shift and capture with these views.
+* Five scan pins moved with the new chain ends: ``scan_in[0]`` to ``scan_in[3]`` and
+  ``scan_out[3]``, at the places of the table above. The other pins, the outline and the supply
+  stripes are release 2.0's.
+* The GDS, the netlist, the abstract and the four timing views are new.
 
 Changes since release 1.3
 -------------------------

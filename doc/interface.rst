@@ -200,9 +200,17 @@ Reset
 
 ``rst_n`` is active low. Its assertion and its release both pass through two synchronizer flops,
 so the ports change only after a clock edge and never in the cycle in which ``rst_n`` changes. Hold
-``rst_n`` low for at least two cycles. ``s_axis_tready`` and ``m_axis_tvalid`` are low from the
-fourth rising edge of ``clk`` after ``rst_n`` goes low, at the latest, and a beat accepted before
-that is lost with the rest of the state.
+``rst_n`` low for at least two cycles.
+
+Count the rising edges of ``clk`` from the first at which ``rst_n`` is low. From release 2.1,
+``s_axis_tready`` goes low at the third edge, so no beat is accepted from the fourth edge until it
+rises again, and ``m_axis_tvalid`` goes low at the fourth edge. The input unit is held in reset
+from the fourth edge. A beat accepted at one of the first three edges is lost with the rest of the
+state. After a two-cycle pulse the third edge is the first at which ``rst_n`` is high, so a beat
+that you present in the cycle in which ``rst_n`` rises is lost too. Under ``scan_mode`` these
+edges come two earlier. ``s_axis_tready`` goes low at the first edge, the input unit is held in
+reset and ``m_axis_tvalid`` goes low from the second, and only a beat accepted at the first edge is
+lost.
 
 ===================================  ==================================================
 Item                                 In and after reset
@@ -217,9 +225,10 @@ short-packet count, spacing flag     0
 data and configuration packets       the next beat of each kind is a first beat
 ===================================  ==================================================
 
-``s_axis_tready`` rises within eight cycles after ``rst_n`` goes high. A beat that you present from
-the first cycle after the release is held until then and is accepted in the cycle in which
-``s_axis_tready`` rises.
+``s_axis_tready`` rises within eight cycles after ``rst_n`` goes high. The first cycle after the
+release is the one that follows the first edge at which ``rst_n`` is high. A beat that you present
+from that cycle, or after a pulse of three cycles or more from the cycle in which ``rst_n`` rises,
+is held until then and is accepted in the cycle in which ``s_axis_tready`` rises.
 
 You can reset the macro alone while the demodulator and the deframer keep running. The input
 accepts nothing while ``s_axis_tready`` is low. If the demodulator goes on with a frame after the

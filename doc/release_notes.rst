@@ -10,6 +10,7 @@ Every run named here has its own record beside the run table.
 =======  ========  ===============  ==========  ===========
 Release  Commit    Sign-off         Record run  Release run
 =======  ========  ===============  ==========  ===========
+2.1      (to come) not yet          r37         (to come)
 2.0      5ef0e79   signed off       r34         r35
 1.4      f9e176f   signed off       r27         r29
 1.3      9de2a58   signed off       r23         r24
@@ -17,6 +18,24 @@ Release  Commit    Sign-off         Record run  Release run
 1.1      d3a8ff2   signed off       r14         r15
 1.0      b55cc53   signed off       r11         r12
 =======  ========  ===============  ==========  ===========
+
+Release 2.1
+-----------
+
+Release 2.1 is a new layout of the compact derivative with two faults of release 2.0 repaired.
+Release 2.0's ``s_axis_tready`` stayed high at the first edge at which the input unit is held in
+reset, so a beat taken at that edge was lost, and after a two-cycle reset that was a beat
+presented from the first cycle after the release. Release 2.1 clears ``s_axis_tready`` from the
+unit's reset input, one edge earlier, with the patch in ``compact/``; the interface document's
+section Reset gives the edges. Release 2.0's sign-off held ``scan_en`` at a constant in both
+modes, so its paths to the scan and test enables were timed in neither. Release 2.1's shift mode
+leaves it free, and those paths and the capture paths are timed at 40 ns with the tester's budget
+at both corners. Its shift views have ``scan_en`` arcs, and five scan pins moved with the new
+chain ends, so the abstract is new; the integration notes, section "Changes since release 2.0",
+list what differs for an integrator. Working run r36 and record run r37 give the figures: setup
++0.583 ns (the answer path), shift setup +3.673 ns, hold +0.096 ns, insertion delay 1.601 ns, skew
+0.297 ns, clock slew 137.5 ps, worst stage 82.7%, 32.30 mW and 6.94 mW of clock power. Releases
+1.3 and 1.4 keep both faults and rebuild byte for byte.
 
 Release 2.0
 -----------

@@ -321,6 +321,8 @@ assertion and release are synchronized to ``clk``. Under ``scan_mode`` the inter
 follows ``~rst_n`` directly, which gives the tester control of reset. Every unit registers ``rst``
 once into its own ``(* keep *)`` copy, so that no reset net has a large fanout. Control registers
 are reset synchronously, and datapath registers that are qualified by a valid flag are not reset.
+From release 2.1, ``s_axis_tready`` is cleared from ``rst`` itself, one edge ahead of the input
+unit's copies, so that it is already low at the first edge at which they hold the unit in reset.
 
 Every flop of the design is a scan flop. The flow stitches them into eight chains by placement order, between
 ``scan_in`` and ``scan_out``, which the RTL declares with the outputs tied low. Each ``scan_out``
@@ -609,9 +611,10 @@ Compact derivative (release 2.0)
 --------------------------------
 
 The level ``bluefish_rsd_c`` is release 1.4's function in a smaller outline, with the same top
-module, ports, clock and modes. Its RTL is release 1.3's with the patches of ``eco/``, which the
-build copies and patches under ``build/bluefish_rsd_eco/src``, so the four flag flops of release
-1.4 are ordinary RTL registers and become scan flops like every other. The derivative runs the
+module, ports, clock and modes. Its RTL is release 1.3's with the patches of ``eco/`` and then
+those of ``compact/``, which the build applies to a copy under ``build/bluefish_rsd_c/src``, so
+the four flag flops of release 1.4 are ordinary RTL registers and become scan flops like every
+other. The derivative runs the
 flow of release 1.3 in ``build/bluefish_rsd_c`` with settings of its own (``flow/compact.mk``),
 and every setting left unset gives release 1.3's run. Its hand-off views are named
 ``bluefish_rsd_c``, while the LEF macro and the Liberty cell keep the module's name
@@ -662,10 +665,10 @@ Macro               Place (um)                     Orientation  Channel to the w
 ``u_corr_ram``      (1292.00, 11.34) south-east    MX           86.1 um
 ==================  =============================  ===========  ==========================
 
-.. figure:: ../runs/plan_2_0.png
+.. figure:: ../runs/plan_2_1.png
    :width: 100%
 
-   Floorplan of the derivative in run r33: the macros in grey, the input and output units'
+   Floorplan of the derivative in run r36: the macros in grey, the input and output units'
    regions in orange and the signal pins in red, over the placed cells
 
 Two exclusive placement regions hold the units at the ports. The output unit's cells and the 12
@@ -717,8 +720,8 @@ about half the core's width. Placement then moves each scan pin to the free plac
 edge nearest its chain's end, in order, where free means outside the macros on the core's bottom
 edge and 5 um beside them. Pins of chains that end above a frame bank or ``u_corr_ram`` take
 the nearest free place beside that macro, and placement lists each pin's target and place in
-``3_scan_pins.txt``. Only 419 um of the south edge are free, so 10 of the 16 chain ends lie above
-a macro, and the farthest pin (``scan_out[7]``) stands 227 um from its chain's end. The chains hold 634 or 635 flops each, every flop of
+``3_scan_pins.txt``. Only 419 um of the south edge are free, so 11 of the 16 chain ends lie above
+a macro, and the farthest pin (``scan_out[7]``) stands 222 um from its chain's end. The chains hold 634 or 635 flops each, every flop of
 the design among them, the spares aside.
 
 Clock tree and timing
@@ -759,20 +762,36 @@ add to the setup uncertainty that the flow gives the ring and Chien-Forney captu
 6.94 - 0.65 - 0.6 = 5.69 ns, 82% of the period, at global route.
 
 =====================================  ===============  =====================================
-Figure                                 Target           Run r33
+Figure                                 Target           Run r36, release 2.1
 =====================================  ===============  =====================================
 die area                               1,550,000 um2    1,500,777 um2
-tie cells, the spare groups' included  below 1,000      927 (723 shared, largest span 55.5 um)
-setup slack, slow corner, both modes   +0.49 ns         +0.858 ns
-hold slack, every corner               0                +0.089 ns (fast)
-clock insertion, SRAM pins included    1.76 ns          1.650 ns
-clock skew, SRAM pins included         0.357 ns         0.329 ns
-clock slew, typical corner             145 ps           134.3 ps
-worst ring or Chien-Forney stage       85%              79.9% (Chien-Forney sum)
-power and clock power                  33.2 and 7.4 mW  32.26 and 6.92 mW
-static IR drop, worst rail             3%               0.077% (VDD)
+tie cells, the spare groups' included  below 1,000      931 (727 shared, largest span 56.3 um)
+setup slack, slow corner, both modes   +0.49 ns         +0.583 ns (func), +3.673 ns (shift)
+hold slack, every corner               0                +0.096 ns (fast)
+clock insertion, SRAM pins included    1.76 ns          1.601 ns
+clock skew, SRAM pins included         0.357 ns         0.297 ns
+clock slew, typical corner             145 ps           137.5 ps
+worst ring or Chien-Forney stage       85%              82.7% (Chien-Forney sum)
+power and clock power                  33.2 and 7.4 mW  32.30 and 6.94 mW
+static IR drop, worst rail             3%               0.069%
 utilization after routing                               63.6%
 =====================================  ===============  =====================================
+
+Scan enable timing
+~~~~~~~~~~~~~~~~~~
+
+From release 2.1 the derivative's shift mode (``constraints/compact_shift.sdc``) holds
+``scan_mode`` high and leaves ``scan_en`` free. Sign-off then times the paths from ``scan_en`` to
+the 5,076 scan enables and to the clock gates' test enables at the 40 ns period, with the
+tester's 40% of the period outside, at both corners, and the capture paths with them. The flow
+leaves ``scan_en`` free in every stage with 0 ns of hold outside, as before, and repairs its hold
+at the functional period. Hold repair that takes the ``scan_en`` port itself as the driver of a
+short path stops with RSZ-3009, so every hold repair of the flow holds the port net and puts the
+delay cells behind the port buffer.
+
+Placement buffers ``scan_en`` for the fanout limit of 8 in a chain of ``sg13g2_buf_1`` cells, so
+the farthest scan enable is reached through 48 buffers, 19.5 ns after the port at the slow
+corner. That leaves the shift mode's worst setup path 3.67 ns of slack in run r36.
 
 Sizes and margins
 -----------------

@@ -75,6 +75,18 @@ r31    6c246a6   derivative      +0.848    0        +0.073 (fast)    0         0
 r32    6c246a6   sign-off of     +0.880    0        +0.087 (fast)    0         0      670,677 cells,
                  all three,                                                               248,412 macros
                  record
+r33    b60be6d   derivative      +0.858    0        +0.089 (fast)    0         0      671,477 cells,
+                 sign-off                                                                 248,412 macros
+r34    882610f   sign-off of     +0.858    0        +0.089 (fast)    0         0      671,477 cells,
+                 all three,                                                               248,412 macros
+                 record
+r35    5ef0e79   sign-off and    +0.858    0        +0.089 (fast)    0         0      671,477 cells,
+                 release, all                                                             248,412 macros
+                 three
+r36    1296c43   derivative      +0.583    0        +0.096 (fast)    0         0      671,949 cells,
+                 sign-off                                                                 248,412 macros
+r37    4c61636   derivative,     +0.583    0        +0.096 (fast)    0         0      671,949 cells,
+                 record                                                                   248,412 macros
 =====  ========  ==============  ========  =======  ===============  ========  =====  ================
 
 Records
@@ -156,3 +168,9 @@ Records
 * ``r35_release_2_0.rst``: the release run of release 2.0, commit 5ef0e79: ``SIGNOFF PASS`` for
   all three configurations with and without ``--release``, every own check and self-test
   passing, every final database byte for byte r29's or r34's.
+* ``r36_compact_reset_scan_en.rst``: the derivative of release 2.1 on the working build of
+  1296c43: ``s_axis_tready`` cleared from the input unit's reset input, the new reset cases against
+  release 2.0's input unit, ``scan_en`` timed in the shift mode, the RSZ-3009 stop in hold repair
+  and its fix, and every check passing but ``rebuilt`` and ``record``.
+* ``r37_record_2_1.rst``: the record run of the derivative on r36's build with its views
+  committed (4c61636), and its rows of ``runs/signoff.csv``.

@@ -17,18 +17,18 @@ bluefish_rsd,wire_length_um,1.95246e+06
 bluefish_rsd_c,bench_latency_cycles,704
 bluefish_rsd_c,bench_output_rate_mbps,353.97
 bluefish_rsd_c,bench_throughput_mbps,384.25
-bluefish_rsd_c,cell_area_um2,671477
+bluefish_rsd_c,cell_area_um2,671949
 bluefish_rsd_c,core_area_um2,1.44667e+06
 bluefish_rsd_c,die_area_um2,1.50078e+06
 bluefish_rsd_c,excepted_endpoints,0
-bluefish_rsd_c,exceptions,4
-bluefish_rsd_c,hold_slack_ns,0.088583
+bluefish_rsd_c,exceptions,3
+bluefish_rsd_c,hold_slack_ns,0.096173
 bluefish_rsd_c,period_ns,6.94
-bluefish_rsd_c,power_mw,32.2605
-bluefish_rsd_c,setup_slack_ns,0.857751
+bluefish_rsd_c,power_mw,32.3005
+bluefish_rsd_c,setup_slack_ns,0.583114
 bluefish_rsd_c,synth_cells,38427
-bluefish_rsd_c,timed_endpoints,21014
-bluefish_rsd_c,wire_length_um,1.9383e+06
+bluefish_rsd_c,timed_endpoints,26161
+bluefish_rsd_c,wire_length_um,1.97661e+06
 bluefish_rsd_eco,bench_latency_cycles,704
 bluefish_rsd_eco,bench_output_rate_mbps,353.97
 bluefish_rsd_eco,bench_throughput_mbps,384.25
