@@ -11,7 +11,9 @@ it. A sixth review, of the synthesis per unit, the spare cells and the SRAM cloc
 release 1.3, gave the next eight. A seventh review, of the trial-count change flag of release 1.4
 and the plan of its metal-only ECO, gave the next four. An eighth review, of the plan of the
 compact derivative of release 2.0, worked its cases on the derivative's first placement and gave
-the last six.
+the next six. A ninth review, of the input reset and the scan enable timing of release 2.1, worked
+the reset edge by edge in RTL simulation and gave the last two. It found faults in the wording
+only.
 Every case was fixed in the specification or answered in the table. Bench runs are named by their
 ``+test`` name, and flow runs by their row in the table of runs.
 
@@ -323,4 +325,18 @@ Every case was fixed in the specification or answered in the table. Bench runs a
        takes the nearest free place. Placement lists each pin's target and place in
        ``3_scan_pins.txt``, and the README gives the farthest.
      - scan pin report of the placed database
-
+   * - Under ``scan_mode`` the interface said that only a beat accepted at the first edge of a
+       reset is lost. A configuration beat accepted one or two edges earlier loses its answer too,
+       because the output unit's reset copy stops the answer from the second edge.
+     - minor
+     - The interface says that under ``scan_mode`` the three edges at which a beat is lost come
+       two earlier.
+     - RTL simulation of the review, outside the bench
+   * - The integration notes said that from release 2.1 the demodulator needs no reset for the
+       macro's sake. A demodulator that goes on with a two-beat configuration packet cut by the
+       reset has its second beat taken as a new packet, which is answered and sets the trial
+       count.
+     - minor
+     - The notes say that a demodulator that sends configuration packets must see the reset, to
+       send a cut packet again from its first beat, as the interface requires.
+     - RTL simulation of the review, outside the bench

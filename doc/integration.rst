@@ -194,8 +194,10 @@ Reset
 -----
 
 ``rst_n`` may come from any source, because both its assertion and its release are synchronized
-inside the macro. From release 2.1 the demodulator needs no reset for the macro's sake, because
-``s_axis_tready`` is low at every edge at which the macro's input unit is held in reset.
+inside the macro. From release 2.1, ``s_axis_tready`` is low at every edge at which the macro's
+input unit is held in reset. A stream of frames that goes on through a reset aligns again by
+itself, but a demodulator that sends configuration packets must see the reset, so that it can
+send a packet that the reset cut again from its first beat.
 
 The deframer must be reset with the macro. A reset in the middle of an output packet cuts it
 without TLAST, and a deframer that is not reset joins the next packet onto the cut one. Drive the

@@ -209,8 +209,8 @@ from the fourth edge. A beat accepted at one of the first three edges is lost wi
 state. After a two-cycle pulse the third edge is the first at which ``rst_n`` is high, so a beat
 that you present in the cycle in which ``rst_n`` rises is lost too. Under ``scan_mode`` these
 edges come two earlier. ``s_axis_tready`` goes low at the first edge, the input unit is held in
-reset and ``m_axis_tvalid`` goes low from the second, and only a beat accepted at the first edge is
-lost.
+reset and ``m_axis_tvalid`` goes low from the second, and a beat accepted at the first edge or at
+one of the two edges before it is lost.
 
 ===================================  ==================================================
 Item                                 In and after reset
