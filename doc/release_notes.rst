@@ -10,7 +10,7 @@ Every run named here has its own record beside the run table.
 =======  ========  ===============  ==========  ===========
 Release  Commit    Sign-off         Record run  Release run
 =======  ========  ===============  ==========  ===========
-2.1      (to come) not yet          r37         (to come)
+2.1      5271800   signed off       r37         r38
 2.0      5ef0e79   signed off       r34         r35
 1.4      f9e176f   signed off       r27         r29
 1.3      9de2a58   signed off       r23         r24
@@ -35,7 +35,9 @@ chain ends, so the abstract is new; the integration notes, section "Changes sinc
 list what differs for an integrator. Working run r36 and record run r37 give the figures: setup
 +0.583 ns (the answer path), shift setup +3.673 ns, hold +0.096 ns, insertion delay 1.601 ns, skew
 0.297 ns, clock slew 137.5 ps, worst stage 82.7%, 32.30 mW and 6.94 mW of clock power. Releases
-1.3 and 1.4 keep both faults and rebuild byte for byte.
+1.3 and 1.4 keep both faults and rebuild byte for byte. Release run r38 rebuilt a clean clone of
+5271800 with ``make signoff`` and ran ``signoff run --release`` on all three configurations, all
+``SIGNOFF PASS``, with every final database byte for byte that of the working build.
 
 Release 2.0
 -----------

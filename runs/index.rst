@@ -87,6 +87,9 @@ r36    1296c43   derivative      +0.583    0        +0.096 (fast)    0         0
                  sign-off                                                                 248,412 macros
 r37    4c61636   derivative,     +0.583    0        +0.096 (fast)    0         0      671,949 cells,
                  record                                                                   248,412 macros
+r38    5271800   sign-off and    +0.583    0        +0.096 (fast)    0         0      671,949 cells,
+                 release, all                                                             248,412 macros
+                 three
 =====  ========  ==============  ========  =======  ===============  ========  =====  ================
 
 Records
@@ -174,3 +177,6 @@ Records
   and its fix, and every check passing but ``rebuilt`` and ``record``.
 * ``r37_record_2_1.rst``: the record run of the derivative on r36's build with its views
   committed (4c61636), and its rows of ``runs/signoff.csv``.
+* ``r38_release_2_1.rst``: the release run of release 2.1, commit 5271800: ``SIGNOFF PASS`` for
+  all three configurations with ``make signoff`` and with ``--release``, every own check passing,
+  every final database byte for byte that of the working build, with their SHA-256.

@@ -58,7 +58,8 @@ on ``scan_en``. The first build stopped in routing, in the flow's hold repair::
 On the database before hold repair, the shortest ``scan_en`` paths ran from the port through its
 port buffer and one fanout buffer to ``corr_write_data[*]_reg/SCE`` near the ``scan_en`` pin, at
 +0.09 ns of hold slack at the fast corner against the flow's margin of 0.12 ns. Repair chose the
-port as the driver for its delay cell and failed. ``flow/timing.tcl`` now gives every hold repair
+port as the driver for its delay cell and failed, since the port's only load is the port buffer,
+which placement holds as don't-touch (``flow/place.tcl``). ``flow/timing.tcl`` now gives every hold repair
 of the flow (``repair_hold``) the port net as don't-touch for its duration, so the delay cell goes
 behind the port buffer (``hold8745``). Release 1.3's stages from placement ran again with this, and
 its ``4_cts.odb``, ``5_route.odb`` and ``6_final.odb`` are byte for byte those built before the

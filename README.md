@@ -38,10 +38,12 @@ Release 2.1 is a new layout of the derivative that repairs two faults of release
   The flow's hold repair stopped on the `scan_en` port (RSZ-3009) in this layout, so every hold
   repair now holds that net and puts its delay cells behind the port buffer.
 
-Release 2.1 is **not yet signed off**. Working run r36 built commit 1296c43 and signed it off
-with every check passing but `rebuilt` and `record`, which needed the views and the rows of this
-layout. Record run r37 renewed the derivative's rows on that build with the views committed
-(4c61636), and the release run is next.
+The derivative is **signed off** as release 2.1, commit 5271800. Working run r36 built commit
+1296c43, and record run r37 renewed the derivative's rows on that build with its views committed
+(4c61636). Release run r38 rebuilt a clean clone of 5271800 with `make signoff`, and ran `signoff
+run --release` on all three configurations. Every run gave `SIGNOFF PASS`, every own check passed,
+and the final databases of all three are byte for byte those of the working build. r37 and r38
+give their SHA-256.
 
 Release 2.0 (commit 5ef0e79) is signed off and has both faults. The history of the releases is
 in [doc/release_notes.rst](doc/release_notes.rst).
@@ -73,7 +75,7 @@ record of each run is in [runs/](runs/index.rst).
 
 Release 1.3's figures are from its record run r23, release 1.4's from release run r29, whose
 figures equal those of record run r27, and the derivative's from record run r37, which signed off
-the final database of working run r36. Where the derivative has a tighter target of its own, its
+the final database of working run r36, equal to that of release run r38. Where the derivative has a tighter target of its own, its
 cell gives it.
 
 | Target | Limit | Release 1.3 (r23) | Release 1.4 (r29) | Derivative 2.1 (r37) |
@@ -110,7 +112,7 @@ cell gives it.
 | Spare check (own, final database) | no unlisted spare on a live net | pass | pass, with the 20 listed spares | pass |
 | LEF | equal to release 1.3's (1.1's for 1.3) | equal | equal | its own, `views/bluefish_rsd_c.lef` |
 | Timing views | rebuilt and committed | `views/bluefish_rsd_*.lib` | `views/bluefish_rsd_eco_*.lib`, no arc moved by 0.001 ns | `views/bluefish_rsd_c_*.lib` |
-| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS (r23, r24) | SIGNOFF PASS, 33 checks with the record, and with `--release` (r29) | SIGNOFF PASS, 31 checks with the record (r37); release run to come |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS (r23, r24) | SIGNOFF PASS, 33 checks with the record, and with `--release` (r29) | SIGNOFF PASS, 31 checks with the record (r37), 32 with `make signoff` and with `--release` (r38) |
 
 Sign-off's notes say what its checks leave out. Equivalence compares with `scan_en` and
 `scan_mode` at 0 only, and in the `rtl` check 32 of the 16,430 compare points of release 1.3
