@@ -41,9 +41,9 @@ Release 2.1 is a new layout of the derivative that repairs two faults of release
 The derivative is **signed off** as release 2.1, commit 5271800. Working run r36 built commit
 1296c43, and record run r37 renewed the derivative's rows on that build with its views committed
 (4c61636). Release run r38 rebuilt a clean clone of 5271800 with `make signoff`, and ran `signoff
-run --release` on all three configurations. Every run gave `SIGNOFF PASS`, every own check passed,
-and the final databases of all three are byte for byte those of the working build. r37 and r38
-give their SHA-256.
+run --release` on all three configurations. Both gave `SIGNOFF PASS` for every configuration,
+every own check passed, and the final databases of all three are byte for byte those of the
+working build. r37 and r38 give their SHA-256.
 
 Release 2.0 (commit 5ef0e79) is signed off and has both faults. The history of the releases is
 in [doc/release_notes.rst](doc/release_notes.rst).
